@@ -19,7 +19,11 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-export SDC_FILE ?= $(abspath $(DESIGN_DIR)/../constraints/func.sdc)
+# The layout steps read the functional constraints with scan_en left free
+# (constraints/flow.sdc appended); the flow's makefile joins the two
+# into the results folder and names the result here.
+export SDC_FILE      ?= $(abspath $(DESIGN_DIR)/../constraints/func.sdc)
+export FLOW_SDC_FILE ?= $(SDC_FILE)
 
 # Floorplan
 # Bounding box of the L, 1.6:1. flow/floorplan.tcl cuts the notch out of it.
@@ -45,7 +49,17 @@ export PRE_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(DESIGN_DIR)/place_repair.tcl
 
+# Clock tree
+# The tree step's own repair is skipped: flow/cts_repair.tcl reads the
+# constraints again with the tree built and repairs setup and hold there.
+export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(DESIGN_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold margin in ps, at both corners, for every repair after the tree
+export HOLD_SLACK_MARGIN      = 10
+
 # Routing
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_ports.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7

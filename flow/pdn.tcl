@@ -88,6 +88,20 @@ foreach net {VDD VSS} wire {0 1} {
     -offset [format %.3f [expr {$centre - $core_y}]] -number_of_straps $extra_count
 }
 
+# Extra M6 below the notch
+# The regular bundle nearest the notch's lower edge is cut by it, which
+# leaves the top 16 um of the lower body right of the notch without a VSS
+# strap on M6. A VDD and VSS pair just below that edge takes its place.
+set notch_edge [expr {$lower_top / double($dbu)}]
+set regular_below [expr {$first + floor(($notch_edge - $first) / $m6_pitch) * $m6_pitch}]
+set edge_first [expr {$regular_below - 2 * $bundle_pitch}]
+set edge_first [expr {$m6_track_offset + round(($edge_first - $m6_track_offset) / $m6_track_pitch) * $m6_track_pitch}]
+foreach net {VDD VSS} wire {0 1} {
+  set centre [expr {$edge_first + $wire * $bundle_pitch}]
+  add_pdn_stripe -grid core -layer M6 -width $wide -pitch $m6_pitch -nets $net \
+    -offset [format %.3f [expr {$centre - $core_y}]] -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,0 +1,21 @@
+# Before the clock tree
+# The platform estimates clock wires at the resistance of the lowest layers;
+# the tree is routed from M4 up, and its trunks on M5, so its estimates take
+# M5's values.
+set_wire_rc -clock -layer M5
+
+# Placement regions
+# The regions only steer global placement. Clock and repair buffers join no
+# region's group, and the placer keeps them out of any region that holds
+# cells, so leaf buffers would stand outside the output and input stages and
+# drive long wires. The cells stay where they are; the regions go.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
