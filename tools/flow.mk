@@ -46,16 +46,19 @@ FLOW_MAKE = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) -f $(FLOW_HOME)/
             DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
             PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
             SYNTH_NETLIST_FILES=$(FLOW_RESULTS)/1_2_yosys.v DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+            SDC_FILE=$(FLOW_RESULTS)/1_2_yosys.sdc FLOW_SDC_FILE=$(FLOW_RESULTS)/1_2_yosys.sdc \
             -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/func.sdc
+# The layout reads the functional constraints with scan_en left free.
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/func.sdc constraints/flow.sdc
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
-	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cat constraints/func.sdc constraints/flow.sdc > $(FLOW_RESULTS)/1_2_yosys.sdc
 	cp $(SYNTH_NETLIST) $@
 
 .PHONY: floorplan place cts grt route finish
 floorplan place cts grt route finish: $(FLOW_RESULTS)/1_2_yosys.v platform
+	scripts/stage_inputs.sh $(FLOW_RESULTS)
 	$(FLOW_MAKE) $@
 
 # Sign-off reads 6_final.def and 6_final.gds from the results folder.
