@@ -863,6 +863,7 @@ module tb_dasyure_fpn;
   int wobble_period = 0;
   int wobble_phase = 0;
   int wobble[2048];
+  int row_level[64];
 
   function automatic void clear_field();
     foreach (column_pattern[c]) begin
@@ -881,6 +882,8 @@ module tb_dasyure_fpn;
     wobble_phase = 0;
     foreach (wobble[y])
       wobble[y] = int'($urandom_range(6, 0)) - 3;
+    foreach (row_level[y])
+      row_level[y] = 0;
     full_random = 1'b0;
     flat_value = -1;
     noise_amp = 0;
@@ -908,6 +911,8 @@ module tb_dasyure_fpn;
       value += vstep;
     if (wobble_period > 0 && c % wobble_period == wobble_phase)
       value += wobble[y % 2048];
+    if (y < 64)
+      value += row_level[y];
     if (speckle_per_mille > 0 && $urandom_range(999, 0) < speckle_per_mille)
       value = $urandom_range(1, 0) ? 0 : 16383;
     if (value < 0)
@@ -1241,6 +1246,65 @@ module tb_dasyure_fpn;
       end
     join
     quiet_check("output held off");
+    output_full_sweep();
+    reset_with_output_held();
+  endtask
+
+  // The output FIFO is filled seven times, each time with its oldest stored
+  // beat one entry further round. Eight beats against a held output fill it
+  // and leave it where it started, two beats move it on by one. While it sits
+  // full the pins carry random data, which must never reach a stored beat.
+  // The hold ends after a fixed time, so a smaller FIFO only weakens the test.
+  task automatic output_full_sweep();
+    int beats = 16;
+    int lines = 6;
+    int sent = 0;
+    random_mready = 1'b0;
+    m_axis_tready <= 1'b1;
+    set_geometry(4, lines);
+    settle();
+    wait_drained();
+    for (int burst = 0; burst < 14; burst++) begin
+      int size = (burst % 2 == 0) ? 8 : 2;
+      source_idle();
+      wait_drained();
+      m_axis_tready <= 1'b0;
+      fork
+        begin
+          for (int k = 0; k < size; k++) begin
+            send_beat(make_beat(sent / beats, sent % beats), sent == 0, sent % beats == beats - 1);
+            sent++;
+          end
+          source_idle();
+        end
+        begin
+          repeat (24) tick();
+          m_axis_tready <= 1'b1;
+        end
+      join
+    end
+    while (sent < beats * lines) begin
+      send_beat(make_beat(sent / beats, sent % beats), 1'b0, sent % beats == beats - 1);
+      sent++;
+    end
+    quiet_check("output FIFO filled at every entry");
+  endtask
+
+  // rst_n while the output is held with beats stored
+  task automatic reset_with_output_held();
+    random_mready = 1'b0;
+    m_axis_tready <= 1'b0;
+    for (int b = 0; b < 6; b++)
+      send_beat(make_beat(0, b), b == 0, 1'b0);
+    source_idle(6);
+    pulse_core_reset();
+    m_axis_tready <= 1'b1;
+    wait_drained();
+    set_geometry(2, 6);
+    settle();
+    send_frame(8, 6);
+    send_frame(8, 6);
+    quiet_check("frames after a reset with the output held");
   endtask
 
   // 64 x 6 frames with no vertical blanking, clamped geometry, and one 8,192-column frame
@@ -1327,6 +1391,13 @@ module tb_dasyure_fpn;
     quiet_check("write-one-to-clear without byte 0");
     clear_errors();
     quiet_check("errors cleared");
+
+    // a frame whose first beat also ends its line
+    send_line(0, 1, 1'b1, 1'b1);
+    for (int y = 1; y < height; y++)
+      send_line(y, beats, 1'b0, 1'b1);
+    quiet_check("tuser and tlast on one beat");
+    clear_errors();
 
     // missing tlast: the block's lines run one behind, it closes inside the next frame
     for (int y = 0; y < height; y++)
@@ -2050,6 +2121,7 @@ module tb_dasyure_fpn;
 
   task automatic test_tall();
     int held[COLUMNS];
+    int plateau_start[4] = '{8, 18, 36, 46};
     int height = 1100;
     real learned;
     real bound;
@@ -2089,6 +2161,17 @@ module tb_dasyure_fpn;
     quiet_check("tall frame, stride 3");
     if (cand[0].offset[20] - cand[0].drift > -48)
       fail("column 20 did not learn its stripe at stride 3");
+
+    // At a stride of 12 line pairs only centre rows 24, 25, 48 and 49 of 56
+    // lines are used, so a stripe in lines 6 to 11 must leave column 36 alone
+    set_geometry(2, 56);
+    set_estimator(8, 12, 1, 5);
+    clear_field();
+    row_stripes.push_back('{36, 16, 6, 11});
+    settle();
+    send_frame(8, 56);
+    send_frame(8, 56);
+    quiet_check("tall frame, stride 12");
 
     // overexposed and black frames hold the offsets
     set_geometry(2, 16);
@@ -2162,6 +2245,47 @@ module tb_dasyure_fpn;
       end
       quiet_check($sformatf("gradients of %0d DN against a threshold of 20 DN", step));
     end
+
+    // Gradients of 140 DN are rejected like any above the threshold, even
+    // though 140 less 128 is below it. At a stride of 4 line pairs only centre
+    // rows 8 and 9 of 16 lines are used. Each frame puts one such gradient,
+    // of one sign and one direction, alone into the window of row 8 at every
+    // column, and row 9 is rejected in any case, so the offsets must be held.
+    // The last frame does the same along the line with four plateaus, whose
+    // edges reach every lane with both signs and both neighbours.
+    set_estimator(8, 4, 1, 5);
+    settle();
+    for (int shape = 0; shape < 7; shape++) begin
+      for (int c = 0; c < 64; c++)
+        held[c] = cand[0].offset[c] - cand[0].drift;
+      clear_field();
+      for (int c = 0; c < COLUMNS; c++)
+        column_pattern[c] = (c % 4 < 2) ? 3 : -3;
+      case (shape)
+        0: begin
+          row_level[6] = 140;
+          row_level[11] = 140;
+        end
+        1: begin
+          row_level[6] = -140;
+          row_level[11] = 140;
+        end
+        2: row_level[10] = 140;
+        3: row_level[10] = -140;
+        4: row_level[9] = 140;
+        5: row_level[9] = -140;
+        default:
+          foreach (plateau_start[i])
+            for (int c = plateau_start[i]; c < plateau_start[i] + 4; c++)
+              column_pattern[c] += 140;
+      endcase
+      send_frame(8, 16);
+      source_idle(2);
+      if (shape < 6 && !offsets_equal(held, 64))
+        fail($sformatf("bench: a residual was taken from frame %0d of the 140 DN gradients", shape));
+    end
+    quiet_check("gradients of 140 DN against a threshold of 20 DN");
+    set_estimator(8, 1, 1, 5);
 
     // a sample at full scale in line 5 rejects centre rows 3 to 7 of its column
     set_gate(16383, 16);
