@@ -7,21 +7,29 @@ NUM_CORES ?= 8
 CONFIG      = signoff/dasyure_fpn.toml
 RESULTS     = build/flow/results/asap7/dasyure_fpn/base
 PLACED_DEF  = $(RESULTS)/3_place.def
+FINAL_DEF   = $(RESULTS)/6_final.def
+FINAL_GDS   = $(RESULTS)/6_final.gds
+FINAL_V     = $(RESULTS)/6_final.v
 
 # Tool commands, stage by stage
 include tools/flow.mk
+include tools/sim.mk
+include tools/equiv.mk
 
-.PHONY: all tech lint bench early check-floorplan check-gds ci signoff clean
+# Own checks on the layout and their bad inputs
+include scripts/checks.mk
 
-all: place
+.PHONY: all tech lint bench early check-floorplan routed ci ci-cases signoff signoff-run fourstate-final scan-shift-final clean
+
+all: layout
 
 tech: platform
 	scripts/check_tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# testbench, mutants, design rules and the lock, on RTL only
+# testbench, mutants, coverage, design rules and the lock, on RTL only
 bench:
 	signoff lock
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(NUM_CORES)
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(NUM_CORES)
 
 # The placed database goes out as DEF for the sign-off command and OpenROAD.
 $(RESULTS)/3_place.odb: place
@@ -32,8 +40,23 @@ early: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	DESIGN_DEF=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_floorplan.tcl
 
+# The routed layout's constraints, macros, supplies, wiring and slack,
+# judged by the sign-off command; a miss fails unless signoff/pending lists it.
+ROUTED_CHECKS = constrained,sdc,exceptions,macros,grid,routing,slack
+
+routed: layout
+	scripts/check_router_log.sh build/flow/logs/asap7/dasyure_fpn/base/5_2_route.log signoff/pending
+	signoff run $(CONFIG) --only $(ROUTED_CHECKS) --out build/signoff/routed -j $(NUM_CORES)
+
 # Every step runs, so that one failure does not hide the next.
-CI_STEPS = tech bench place early check-floorplan
+# The floorplan script's bad inputs take five minutes each and stay out of
+# CI; make check-cases runs them all.
+CI_CASES = $(CASES_TECH) $(CASES_GDS) $(CASES_SLVT) $(CASES_GRID)
+CI_STEPS = tech bench layout early check-floorplan routed own-checks fourstate-final scan-shift-final \
+           equiv-final ci-cases sim-cases equiv-case
+
+ci-cases:
+	$(MAKE) --no-print-directory check-cases CHECK_CASES="$(CI_CASES)"
 
 ci:
 	@passed=0; failed=0; \
@@ -45,8 +68,29 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: tech bench route check-floorplan
+# Netlist simulations on the final layout
+fourstate-final: layout
+	$(MAKE) --no-print-directory fourstate NETLIST=$(FINAL_V)
+
+scan-shift-final: layout
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_V)
+
+# The whole sign-off: the layout from scratch, the project's own checks and
+# the sign-off command. Every step runs; the command runs last.
+SIGNOFF_STEPS = tech layout $(PLACED_DEF) own-checks fourstate-final scan-shift-final equiv-final signoff-run
+
+signoff-run:
 	signoff run $(CONFIG) -j $(NUM_CORES)
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "SIGNOFF STEP PASS $$step"; \
+	  else failed=$$((failed + 1)); echo "SIGNOFF STEP FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/synth build/flow build/signoff

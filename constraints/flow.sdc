@@ -7,8 +7,3 @@
 # a buffer tree that reaches every flop within the cycle.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
-
-# Clock slew
-# Sign-off holds clock pins to 60 ps at the typical corner; the tree is built
-# at the slow corner, where edges are about a fifth slower.
-set_max_transition -clock_path 70 [all_clocks]

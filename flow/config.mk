@@ -55,10 +55,14 @@ export POST_RESIZE_TCL       = $(DESIGN_DIR)/place_repair.tcl
 export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold margin in ps, at both corners, for every repair after the tree
-export HOLD_SLACK_MARGIN      = 10
+# Hold margin in ps, at both corners, for every repair after the tree.
+# At 10 ps sign-off still found 1 ps hold misses at three SRAM data pins.
+export HOLD_SLACK_MARGIN      = 20
 
 # Routing
+# The repair after global routing keeps buffers, so that port buffers stay;
+# flow/grt_ports.tcl puts back any that is missing and keeps them all.
+export SKIP_BUFFER_REMOVAL   = 1
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_ports.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

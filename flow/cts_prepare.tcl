@@ -4,6 +4,11 @@
 # M5's values.
 set_wire_rc -clock -layer M5
 
+# Clock slew
+# Sign-off holds clock pins to 60 ps at the typical corner; the tree is built
+# at the slow corner, where edges are about a fifth slower.
+set_max_transition -clock_path 70 [all_clocks]
+
 # Placement regions
 # The regions only steer global placement. Clock and repair buffers join no
 # region's group, and the placer keeps them out of any region that holds

@@ -25,6 +25,12 @@ for {set count 0} {$count < 24 && [clock_gap $slow_corner] > 5.0} {incr count} {
 }
 puts "clock gap after balancing: [format %.1f [clock_gap $slow_corner]] ps with $count delay buffers"
 
+# Ports that lost their buffer in the placement repair get it back before
+# this repair, which then times them.
+source $::env(DESIGN_DIR)/port_buffers.tcl
+restore_port_buffers 0
+repair_design
+
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,10 @@
 # Dasyure-FPN, one flat level on the cost-down ASAP7 stack
-include = ["signoff/dasyure_fpn.limits.toml", "signoff/dasyure_fpn.power.toml"]
+include = ["signoff/dasyure_fpn.limits.toml", "signoff/dasyure_fpn.power.toml", "signoff/dasyure_fpn.coverage.toml"]
 design = "design.json"
+
+# Both clocks come from one PLL with their rising edges aligned, so paths
+# between them are timed as synchronous and are no crossings.
+related_clocks = [["clk", "s_axil_aclk"]]
 
 [files]
 synth = "build/synth/dasyure_fpn.synth.v"
@@ -36,3 +40,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the two byte-address bits are not decoded"
