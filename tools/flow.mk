@@ -47,9 +47,11 @@ FLOW_MAKE = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) -f $(FLOW_HOME)/
             PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
             SYNTH_NETLIST_FILES=$(FLOW_RESULTS)/1_2_yosys.v DONT_USE_CELLS="$(FLOW_DONT_USE)" \
             SDC_FILE=$(FLOW_RESULTS)/1_2_yosys.sdc FLOW_SDC_FILE=$(FLOW_RESULTS)/1_2_yosys.sdc \
+            POST_DETAIL_ROUTE_TCL=$(abspath tools/route_eco.tcl) \
             -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-# The layout reads the functional constraints with scan_en left free.
+# The layout reads the functional constraints with the additions of
+# constraints/flow.sdc.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/func.sdc constraints/flow.sdc
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
