@@ -74,8 +74,9 @@ First review
        bits keep stale values.
      - high
      - Every clock gate's enable includes its domain's reset.
-     - Gate-level simulation from all ones (sign-off gatesim); the
-       four-state check after reset is open until the first full pass
+     - Gate-level simulation from all ones (sign-off gatesim) and the
+       four-state check after reset on the final netlist, both passed in
+       route-1
    * - R7
      - At 7,680 x 4,320 a column receives up to 4,316 residuals, so each
        count needs 13 bits and only 6 remain for the sum.
@@ -102,15 +103,16 @@ First review
      - high
      - VDD and VSS alternate along each column as well, so both nets reach
        every column, and the arm's end beside the notch gets extra M6.
-     - Sign-off IR with every bump site as a source, at the first full pass
-       (open)
+     - Sign-off IR with every bump site as a source: run full-2 (route-1)
+       reads 4.34% on VDD and 5.69% on VSS, still open (see the run record)
    * - R10
      - One 0.544 um M7 strap per column drops 35 mV between bumps, and each
        strap blocks about 11 tracks with its spacing.
      - medium
      - Bundles of 0.544 um straps, about 4.4 um of metal per net in each
        column, with the track share counted with spacing.
-     - The same IR run and the track-share script (open)
+     - The same IR run (open) and the track-share script (M6 and M7 within
+       their shares, route-1)
    * - R11
      - Two upright tiers need 168 of the lower body's 175 um, and ten line
        buffer macros need 215 to 239 um against the notch's 173 um.

@@ -137,7 +137,8 @@ M2     followpins, 0.018 um
 M5     VDD and VSS straps of 0.12 um, pitch 5.376 um, crossing every macro
        and dropping V4 vias onto its M4 rails
 M6     bundles of 2 VDD and 2 VSS wires of 0.544 um, every 16.896 um; one
-       more VDD and VSS pair halfway between them over the arm
+       more VDD and VSS pair halfway between them over the arm, and one
+       just below the notch's lower edge
 M7     a bundle of 7 VDD and 7 VSS wires of 0.544 um under each bump column
 =====  ===================================================================
 
@@ -305,5 +306,22 @@ that clock's 233 flops, because no chain may cross clocks, so the seven
 ``clk`` chains set the shift length.
 
 Sign-off's placement, macro, grid and routing checks (run alone with
-``--only``) passed on the routed design, so they accept the polygon die. The
-drop figures are hand estimates until the sign-off IR run.
+``--only``) passed on the routed design, so they accept the polygon die.
+
+The first whole sign-off (run full-1) found the VSS drop at 9.9% under the
+notch's lower edge. The regular M6 bundle at 177.4 um lies across that edge,
+so the rows right of the notch had no VSS strap on M6 for their top 16 um.
+The pair added just below the edge brought that spot to 4.1% and the M6
+share to 19.1% (run full-2, route-1). Both rails still miss 3% over the
+line-buffer tier (4.34% VDD, 5.69% VSS), where the 36 macros are charged
+8.1 mW each in sign-off, against the 4 mW (2 mW for offsets) that the IR
+estimate above assumes. ``signoff/pending`` keeps the miss.
+
+RTL freeze
+----------
+
+The RTL is frozen at the 8-lane configuration of the first full pass
+(route-1), and with it the outline: a bounding box of 438.048 x 273.78 um
+with the notch's corner at (262.818, 177.930) um. Later changes to the RTL
+go through the ECO path of the specification, with the outline, macros, pins
+and grid unchanged.

@@ -7,6 +7,10 @@ Timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
 timer on estimated parasitics. Area is the standard-cell area without the
 36 macros (50,561 um2).
 
+From route-1 on, timing is the sign-off command's, on extracted wires with
+propagated clocks, and ``runs/signoff.csv`` holds the main figures of the
+last whole sign-off, written by the command itself (``--record``, run full-2).
+
 .. list-table::
    :header-rows: 1
 
@@ -70,3 +74,13 @@ timer on estimated parasitics. Area is the standard-cell area without the
      - n/a
      - 17,696 placed
      - 87,957
+   * - :doc:`route-1 <route-1>`
+     - 9b4c210
+     - GDS, whole sign-off (full-2)
+     - +11.5 sign-off (SS)
+     - 0
+     - +13.5 sign-off (FF)
+     - 154 global route
+     - 0
+     - 20,385 routed
+     - 87,921

@@ -9,25 +9,30 @@ level, `dasyure_fpn`, on ASAP7 with M8, M9 and the vias above M7 removed, with
 about 88,000 standard cells and 36 `fakeram_256x128` macros on an L-shaped
 outline.
 
-![placed layout](runs/place-4/layout.png)
+![routed layout](runs/route-1/layout.png)
 
-**Status: not signed off.** The block has been built at full size as far as
-placement. Routing, the clock trees and a whole sign-off run are the next
-work. The figures below come from the runs named in the last column.
+**Status: not signed off.** The block runs from RTL to GDS on the derived
+technology, and the whole sign-off gives SIGNOFF OPEN with one open check,
+the static IR drop, which stands in `signoff/pending` (run full-2, record
+`runs/route-1.rst`). The RTL and the outline are frozen at this layout. The
+design is one flat level, so flat timing across a hierarchy does not apply.
+The figures below come from the runs named in the last column.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C with OCV | slack >= 0 | -39 ps placed, ideal clocks (missed; all 65 failing endpoints in the output stage) | place-4 |
-| hold at SS and FF | slack >= 0 | not yet | |
+| setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +11.5 ps (func, SS) | full-2 |
+| hold at SS and FF | slack >= 0 | +13.5 ps (func, FF) | full-2 |
 | setup / hold uncertainty | 20 / 8 ps | in the SDCs | |
-| SLVT share of cells | <= 35% | 11.0% of placed instances, by a count of the placed DEF (the project's own script is not written yet) | place-4 |
-| static IR drop per rail | <= 3% | not yet | |
-| power grid share of M7 / M6 tracks | <= 25% / 20% | 24.8% / 18.5% | place-4 |
-| shapes on M8, M9, V7, V8 in the GDS | none | not yet (no GDS) | |
-| correction latency | <= 6 cycles | 5 cycles | bench workload |
-| throughput | >= 11.6 Gpixel/s | 11.6 Gpixel/s | bench workload |
-| cells (planned about 80,000) | <= 160,000 | 87,957 | place-4 synthesis |
-| utilization over the L at the start | 62% | 62.0% synthesized, 66.3% placed | place-4 |
+| SLVT share of cells | <= 35% | 9.03% of 134,407 standard cells | route-1, `scripts/check_slvt.py` |
+| static IR drop per rail | <= 3% | VDD 4.34%, VSS 5.69% (missed, see below) | full-2 |
+| power grid share of M7 / M6 tracks | <= 25% / 20% | 24.8% / 19.1% | route-1, `scripts/grid_tracks.tcl` |
+| shapes on M8, M9, V7, V8 in the GDS | none | none | route-1, `scripts/check_gds_layers.py` |
+| correction latency | <= 6 cycles | 5 cycles | full-2 bench workload |
+| throughput | >= 11.6 Gpixel/s | 11.6 Gpixel/s | full-2 bench workload |
+| cells (planned about 80,000) | <= 160,000 | 87,921 synthesized | full-2 |
+| utilization over the L at the start | 62% | 62.0% synthesized; the placed design is held to 62 +- 5% | place-4, `scripts/check_floorplan.tcl` |
+| coverage of lines and branches | >= 90% | 100% and 100% | full-2 |
+| power at the workload (typical) | none | 361 mW, 290 mW of it charged to the SRAMs | full-2 |
 
 ## Layout of the repository
 
@@ -54,37 +59,50 @@ is a tool the project needs and does not carry.
     make tech          # derive the technology without M8, M9 and their vias
     make synth         # synthesis at the slow corner
     make place         # floorplan, macros, pins, grid, scan swap, placement
-    make bench         # lock, design rules and testbench through sign-off
+    make layout        # clock trees, routing, routed repair, GDS
+    make bench         # lock, design rules, testbench, mutants and coverage
     make early         # constraints and taps on the placed design
-    make check-floorplan
+    make routed        # router log and the routed checks of the sign-off command
+    make own-checks    # GDS layers, SLVT share, floorplan and grid track share
+    make check-cases   # every own check on its bad inputs
+    make signoff       # everything from scratch, then the whole sign-off
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs the lock comparison, the testbench through the sign-off command, the
-flow at full size through placement, the early sign-off on the placed
-design, and the floorplan and scan check, and ends with a line
-`N passed, N failed`.
+It runs the lock comparison, the testbench, mutants and coverage through the
+sign-off command, the flow at full size to GDS, the early sign-off on the
+placed design, the floorplan check, the routed checks (unconstrained
+endpoints, constraints that match nothing, macros, supplies, opens, router
+DRC and slack, each failing unless `signoff/pending` lists it), the own
+checks, the four-state and scan shift simulations and the equivalence proof
+on the final netlist, and the bad inputs of the own checks, and ends with a
+line `N passed, N failed`. It takes about an hour on eight cores.
 
 ## Open items
 
 Misses that sign-off knows of stand in `signoff/pending` with their figures.
 Beyond those:
 
-- Placed setup slack is -39 ps against the trial's aim of about -35 ps
-  (run place-4). All failing endpoints are in the output stage, on the
-  m_axis_tready and m_axis_tdata paths.
-- The flow stops at placement: no clock tree, routing, GDS, IR-drop run,
-  equivalence proof, gate-level or four-state simulation, scan shift
-  simulation or SLVT script yet.
-- Shift-mode hold is not repaired by the flow, because the flow reads the
-  functional constraints, which hold `scan_en` at 0.
-- `LANES = 4` is not built (review items R4, S4 and the 4-lane half of S5).
-- Mutant survivors of the first trial (offset word-0 copy reset, the FIFO
-  write enable, a gate compare half, the offset store's read hit, the gate's
-  clock enable, the statistics read block and the stride reset) have no
-  sharper test yet.
-- The figures of the output FIFO depth (8), the pass length (up to B + 56
-  cycles) and the 261-cycle clear were read from simulations of an earlier
-  RTL; the bench holds only their bounds.
+- The static IR drop misses 3% on both rails over the line-buffer tier. The
+  locked limits add 4 mW to each SRAM on top of the 4.1 mW of its timing
+  view, so sign-off charges 8.1 mW a macro, where the specification assumes
+  4 mW (2 mW for an offset macro). The grid already takes 24.8% of the M7
+  tracks against 25%.
+- `LANES = 4` is not built: the RTL accepts 8 only (review items R4, S4 and
+  the 4-lane half of S5).
+- Four mutants survive the bench (run full-2, 29 of 30 and 17 of 20
+  caught). By reasoning, none changes what the specification defines at the
+  pins: a bit of the offset word-0 clear is rewritten by every blend before
+  it can reach a corrected sample, a wider read hit in the offset store only
+  reads macros whose data nothing uses, the gradient gate's clock enable
+  only saves power, and the statistics read block matters only in frames cut
+  short, which are never blended. None was proved equivalent, and none has
+  a test.
+- The equivalence checker gives no answer (rather than a difference) on a
+  gate changed inside a blend lane (`make equiv-case-deep`), a listed miss.
+- The layout carries about 37,000 hold buffers, most of them on the scan
+  paths, because the flow repairs hold with `scan_en` free.
+- The floorplan script's bad inputs take five minutes each and run in
+  `make check-cases`, not in CI.
