@@ -315,7 +315,10 @@ The pair added just below the edge brought that spot to 4.1% and the M6
 share to 19.1% (run full-2, route-1). Both rails still miss 3% over the
 line-buffer tier (4.34% VDD, 5.69% VSS), where the 36 macros are charged
 8.1 mW each in sign-off, against the 4 mW (2 mW for offsets) that the IR
-estimate above assumes. ``signoff/pending`` keeps the miss.
+estimate above assumes. At 4.1 mW a macro the drop is still 3.61% on VDD and
+4.64% on VSS (run ir-spec), so the estimate above is short as well: the
+lower tier's channels carry the macros' current along their whole length.
+``signoff/pending`` keeps the miss.
 
 RTL freeze
 ----------

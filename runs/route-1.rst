@@ -93,8 +93,12 @@ the current of the macros, not a missing strap, that sets it.
 Of the 361 mW, 290 mW is charged to the 36 SRAMs: the locked limits add
 4 mW to each macro on top of the 4.1 mW that its timing view already states,
 where the specification assumes 4 mW for each line-buffer or statistics
-macro and 2 mW for each offset macro. At the specification's charge the
-macros would draw 128 mW.
+macro and 2 mW for each offset macro. A run of the IR check alone (ir-spec), from a scratch copy of the limits
+with the macro charge at 1 uW so that each SRAM draws only its timing view's
+4.1 mW (217 mW in all), still read 3.61% on VDD and 4.64% on VSS. That is
+close to the specification's assumption (4 mW a macro, 2 mW for the offset
+macros), so the grid misses 3% on its own as well, and the M7 share leaves
+no room for more straps. That run is a measurement only, not a sign-off.
 
 The flow places and repairs with ``scan_en`` free (so that shift paths get
 hold repair), which leaves about 37,000 hold buffers in the layout, most of

@@ -88,8 +88,10 @@ Beyond those:
 - The static IR drop misses 3% on both rails over the line-buffer tier. The
   locked limits add 4 mW to each SRAM on top of the 4.1 mW of its timing
   view, so sign-off charges 8.1 mW a macro, where the specification assumes
-  4 mW (2 mW for an offset macro). The grid already takes 24.8% of the M7
-  tracks against 25%.
+  4 mW (2 mW for an offset macro). With the SRAMs at their timing view's
+  4.1 mW alone the drop is still 3.61% on VDD and 4.64% on VSS (run ir-spec
+  in `runs/route-1.rst`), so the grid misses as well, and it already takes
+  24.8% of the M7 tracks against 25%.
 - `LANES = 4` is not built: the RTL accepts 8 only (review items R4, S4 and
   the 4-lane half of S5).
 - Four mutants survive the bench (run full-2, 29 of 30 and 17 of 20
