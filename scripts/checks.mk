@@ -67,12 +67,14 @@ CASES_GDS = case-gds-m8-shape case-gds-above-m7 case-gds-no-top case-gds-truncat
 CASES_SLVT = case-slvt-over-limit case-slvt-at-limit case-slvt-split-component case-slvt-lost-plus case-slvt-count-short \
              case-slvt-no-cells case-slvt-unknown-master case-slvt-no-components case-slvt-missing
 CASES_GRID = case-grid-clean case-grid-wide-m7
+CASES_VIEWS = case-views-small case-views-obs-m8 case-views-obs-notch case-views-bus-width case-views-no-hold \
+              case-views-missing
 # Each floorplan case reads the placed DEF again, about five minutes apiece.
 CASES_FLOORPLAN = case-floorplan-clean case-floorplan-cell-in-notch case-floorplan-wire-in-notch \
                   case-floorplan-macro-flipped case-floorplan-pin-moved case-floorplan-chain-broken
-CHECK_CASES ?= $(CASES_TECH) $(CASES_GDS) $(CASES_SLVT) $(CASES_GRID) $(CASES_FLOORPLAN)
+CHECK_CASES ?= $(CASES_TECH) $(CASES_GDS) $(CASES_SLVT) $(CASES_GRID) $(CASES_VIEWS) $(CASES_FLOORPLAN)
 
-.PHONY: $(CASES_TECH) $(CASES_GDS) $(CASES_SLVT) $(CASES_GRID) $(CASES_FLOORPLAN)
+.PHONY: $(CASES_TECH) $(CASES_GDS) $(CASES_SLVT) $(CASES_GRID) $(CASES_VIEWS) $(CASES_FLOORPLAN) views-cases
 
 KIT_LEF = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 DERIVED_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -163,6 +165,37 @@ case-grid-clean:
 
 case-grid-wide-m7:
 	$(call expect,1,^FAIL M7:, CHECK_CASE=tests/cases/grid_tracks_wide_m7.tcl $(GRID_CHECK))
+
+# The small block's views pass; each bad copy fails for its own fault.
+VIEWS_CASE = $(PYTHON_EXE) scripts/check_views.py --top views_small --def tests/cases/views_small.def \
+             --netlist tests/cases/views_small.v --sdc func=tests/cases/views_small.sdc
+
+case-views-small:
+	$(call expect,0,^11 passed$(comma) 0 failed, $(VIEWS_CASE) --lef tests/cases/views_small.lef --liberty func=tests/cases/views_small.lib)
+
+case-views-obs-m8:
+	$(call expect,1,^FAIL lef-layers: geometry on M8$(comma) V7$(comma) outside M1 to M7, \
+	  $(VIEWS_CASE) --lef tests/cases/views_obs_m8.lef --liberty func=tests/cases/views_small.lib)
+
+case-views-obs-notch:
+	$(call expect,1,^FAIL lef-obstructions: M1 has 1 outside the die, \
+	  $(VIEWS_CASE) --lef tests/cases/views_obs_notch.lef --liberty func=tests/cases/views_small.lib)
+
+case-views-bus-width:
+	$(call expect,1,^FAIL views_bus_width ports: 1 wrong: dout .type dout .3$(comma) 2$(comma) 0.$(comma) netlist .1:0., \
+	  $(VIEWS_CASE) --lef tests/cases/views_small.lef --liberty func=tests/cases/views_bus_width.lib)
+
+case-views-no-hold:
+	$(call expect,1,^FAIL views_no_hold input-arcs: 1 missing: rst_n hold to clk, \
+	  $(VIEWS_CASE) --lef tests/cases/views_small.lef --liberty func=tests/cases/views_no_hold.lib)
+
+case-views-missing:
+	$(call expect,1,^FAIL run: .*could not be read, \
+	  $(VIEWS_CASE) --lef tests/cases/views_missing.lef --liberty func=tests/cases/views_small.lib)
+
+# The generator writes the bad copies above from the small block's views.
+views-cases:
+	$(PYTHON_EXE) tests/cases/make_views_cases.py
 
 FLOORPLAN_CHECK = DESIGN_DEF=$(CASES_DEF) $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
