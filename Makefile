@@ -11,10 +11,18 @@ FINAL_DEF   = $(RESULTS)/6_final.def
 FINAL_GDS   = $(RESULTS)/6_final.gds
 FINAL_V     = $(RESULTS)/6_final.v
 
+# The views are written from the final layout, or from another copy of it
+# (make views VIEWS_FROM=DIR).
+VIEWS_FROM ?= $(RESULTS)
+
 # Tool commands, stage by stage
 include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
+
+# Hand-off views: their files and check, then the commands that write them
+include scripts/views.mk
+include tools/views.mk
 
 # Own checks on the layout and their bad inputs
 include scripts/checks.mk
@@ -51,8 +59,8 @@ routed: layout
 # Every step runs, so that one failure does not hide the next.
 # The floorplan script's bad inputs take five minutes each and stay out of
 # CI; make check-cases runs them all.
-CI_CASES = $(CASES_TECH) $(CASES_GDS) $(CASES_SLVT) $(CASES_GRID)
-CI_STEPS = tech bench layout early check-floorplan routed own-checks fourstate-final scan-shift-final \
+CI_CASES = $(CASES_TECH) $(CASES_GDS) $(CASES_SLVT) $(CASES_GRID) $(CASES_VIEWS)
+CI_STEPS = tech bench layout early check-floorplan routed own-checks views fourstate-final scan-shift-final \
            equiv-final ci-cases sim-cases equiv-case
 
 ci-cases:
