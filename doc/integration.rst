@@ -1,0 +1,277 @@
+Dasyure-FPN integration notes
+=============================
+
+Dasyure-FPN is a hard block for the camera SoC, which holds two copies of it,
+one for each sensor port. Each copy is one flat level, ``dasyure_fpn``, laid
+out on ASAP7 with routing on M1 to M7 only, on an L-shaped outline whose notch
+at the upper right takes the sensor-interface block. This page tells the chip
+team what the block needs from the chip, what it delivers and what is still
+open. The function and the registers are in the specification and the
+interface description, and the floorplan notes derive the outline and the
+grid.
+
+The block is not signed off. The whole sign-off of the last layout gives
+SIGNOFF OPEN, with the static IR drop as the one open check (run full-2).
+The layout figures below are those of the route-1 layout, and the figures of
+the views those of run views-1, which wrote them from that layout.
+
+Outline and layers
+------------------
+
+==================================  ===========================================
+item                                value
+==================================  ===========================================
+bounding box                        438.048 x 273.780 um, origin at its lower
+                                    left corner
+notch, upper right                  175.230 x 95.850 um, its corner at
+                                    (262.818, 177.930) um
+block area, the L without the       103,132.986 um2
+notch
+routing and supply layers           M1 to M7; the block has nothing on M8, M9
+                                    or the vias above M7
+obstructions in the LEF             M1 to M7, over the L only
+==================================  ===========================================
+
+The notch belongs to the sensor-interface block, which abuts the L there. The
+technology LEF has no overlap layer, so the abstract cannot state the L
+itself. Its ``SIZE`` is the bounding box, and its obstructions cover the two
+rectangles of the L and leave the notch open. An overlap check at the top that
+uses the macro's size will therefore report the neighbour in the notch, and
+that report is expected. The pins on the notch's edge stop 0.1 um short of it,
+and the neighbour's wires bridge that gap.
+
+========================================  ========================  =====  ===============
+pins                                      edge                      layer  span (um)
+========================================  ========================  =====  ===============
+``s_axis_*`` (116)                        notch's inner edge        M4     y 180.5 to 265
+``m_axis_*`` (116)                        left edge, beside the     M4     y 180.5 to 265
+                                          arm
+``s_axil_*``, ``scan_*``, ``clk``,        bottom edge, under the    M5     x 100.0 to 189.5
+``rst_n`` (127)                           middle column
+========================================  ========================  =====  ===============
+
+Clocks
+------
+
+==================  ==========  ===========  ===============================
+clock               period      frequency    source
+==================  ==========  ===========  ===============================
+``clk``             689.6 ps    1.45 GHz     the chip's PLL
+``s_axil_aclk``     1,379.2 ps  725 MHz      the same PLL, edges aligned
+==================  ==========  ===========  ===============================
+
+Both clocks must come from one PLL and arrive at the block's pins with their
+rising edges aligned, every second ``clk`` edge with an ``s_axil_aclk`` edge.
+Paths between the two domains are ordinary synchronous paths, with no
+exception and no synchronizer, so a phase offset between the clocks at the
+pins eats into those paths. Inside the block the register clock's root takes
+delay cells until its mean arrival at the registers is within 5 ps of the
+core clock's at SS (run route-1).
+
+The block's clock trees add the insertion delays below, from the pin to the
+registers, for a rising edge at the pin with no transition time (views-1).
+They are in the timing models as the clock pins' ``min_clock_tree_path`` and
+``max_clock_tree_path``.
+
+==================  =====================  =====================
+clock               SS, min to max (ps)    FF, min to max (ps)
+==================  =====================  =====================
+``clk``             294.2 to 342.6         177.7 to 216.3
+``s_axil_aclk``     325.4 to 350.9         197.2 to 213.4
+==================  =====================  =====================
+
+Resets
+------
+
+Both resets are synchronous and active low. Either can be asserted alone, in
+the middle of traffic, or both together.
+
+====================  ==========================  ==============================================
+reset                 minimum length              effect
+====================  ==========================  ==============================================
+``rst_n``             16 ``clk`` cycles           stream state, FIFO, status and counters reset.
+                                                  After release the memory clear runs and
+                                                  ``s_axis_tready`` rises within 300 cycles.
+                                                  Settings are kept
+``s_axil_aresetn``    8 ``s_axil_aclk`` cycles    register slave held off and settings back to
+                                                  their defaults, which the core takes at the
+                                                  next start of frame
+====================  ==========================  ==============================================
+
+Port budgets
+------------
+
+The block's own constraints give every port a budget on its clock. The
+budgets count from the mean arrival of that clock at the block's registers,
+not from the clock pin, because the SDC takes its reference from the
+routed tree (``at_mean_arrival`` of the sign-off command's SDC helper). A top
+that clocks its own launching and capturing registers at the block's
+insertion delay therefore sees the budgets as they stand. Every input is
+driven by a ``BUFx2_ASAP7_75t_L`` and every output carries 10 fF in sign-off.
+
+==============================================  ===============  ==========  ==========
+ports (mode ``func``)                           clock            max (ps)    min (ps)
+==============================================  ===============  ==========  ==========
+``s_axis_tdata``, ``_tuser``, ``_tlast``,       ``clk``          280         0
+``_tvalid`` in; ``s_axis_tready`` out
+``m_axis_tdata``, ``_tuser``, ``_tlast``,       ``clk``          345         0
+``_tvalid`` out; ``m_axis_tready`` in
+``rst_n``, ``scan_en``, ``scan_in[6:0]`` in;    ``clk``          345         0
+``scan_out[6:0]`` out
+``s_axil_*`` in and out, ``s_axil_aresetn``     ``s_axil_aclk``  760         0
+``scan_in[7]`` in, ``scan_out[7]`` out          ``s_axil_aclk``  345         0
+==============================================  ===============  ==========  ==========
+
+Mode ``shift`` runs both clocks at 10 ns and gives every port 3,000 ps. The
+clock uncertainty is 20 ps for setup and 8 ps for hold in both modes.
+
+The timing models state what the block itself needs at its pins. Setup and
+hold count from the clock edge at the pin, so the insertion delay shows in
+them. A negative setup lets data arrive after the edge. The figures are the
+first entries of the tables, at the smallest transition and load (views-1,
+mode ``func``).
+
+=============================  ======================  ======================
+inputs                         SS setup / hold (ps)    FF setup / hold (ps)
+=============================  ======================  ======================
+``s_axis_*``                   -1.4 / 225.2            -1.3 / 146.4
+``m_axis_tready``              -44.1 / 229.1           -34.1 / 138.9
+``rst_n``                      -153.2 / 241.5          -98.6 / 151.3
+``s_axil_*``                   183.0 / 288.2           94.5 / 178.4
+``scan_in[6:0]``               -120.6 / 261.3          -75.4 / 155.4
+``scan_in[7]``                 -112.3 / 200.1          -87.8 / 140.7
+=============================  ======================  ======================
+
+=============================  ============================  ============================
+outputs                        SS clock to output (ps)       FF clock to output (ps)
+=============================  ============================  ============================
+``s_axis_tready``              508.6 to 530.6                295.2 to 307.2
+``m_axis_*``                   423.5 to 525.0                250.9 to 303.7
+``s_axil_*``                   438.3 to 748.7                265.7 to 396.7
+``scan_out[6:0]``              413.1 to 515.7                246.9 to 295.0
+``scan_out[7]``                444.8 to 461.2                268.8 to 279.3
+=============================  ============================  ============================
+
+For example, the slowest register output at SS leaves the pin 748.7 ps after
+the ``s_axil_aclk`` edge at the pin, which leaves the top 630 ps of the
+1,379.2 ps cycle.
+
+The two byte-address bits ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``
+are not decoded and have no arcs. ``scan_en`` has none either, because both
+modes hold it by case analysis.
+
+Scan
+----
+
+Full scan uses eight chains of SDFH flops. Chains 0 to 6 run on ``clk`` from
+``scan_in[0:6]`` to ``scan_out[0:6]`` with 4,288 or 4,289 flops each, and
+chain 7 runs on ``s_axil_aclk`` from ``scan_in[7]`` to ``scan_out[7]`` with
+233 flops (route-1). No chain crosses clocks. The chains invert, because SDFH
+has only QN.
+
+``scan_en`` is 0 in mode ``func`` and 1 in mode ``shift``, where both clocks
+run at 10 ns. Sign-off never times it, so the chip should treat it as a
+static mode signal and change it only while both clocks are stopped, or time
+it in its own test constraints. The clock gates take ``scan_en`` on their test
+enable.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and its ground ``VSS``. Power enters
+through bump sites on a 40 um array that starts at (20, 20) um, the lower
+left corner of the bounding box being the origin. VDD and VSS alternate along
+each column and between neighbouring columns, in a checkerboard, and the
+site at (20, 20) um is VDD. Of the 77 sites inside the bounding box, 12 lie
+over the notch and belong to the neighbour, and 65 (33 VDD, 32 VSS) land on
+the block (bump list of the route-1 layout). Each site lands on its net's
+M7 bundle, seven wires of 0.544 um under each bump column. The LEF's ``VDD``
+and ``VSS`` pins are exactly these bundles, 77 shapes a net, and carry no
+other shape.
+
+=====================================  ======================  ===============
+figure                                 value                   source
+=====================================  ======================  ===============
+VDD at SS / TT / FF                    0.63 / 0.70 / 0.77 V    kit's Liberty
+power at the bench workload, typical   361 mW, 290 mW of it    run full-2
+                                       in the 36 SRAMs
+static IR drop, VDD / VSS              4.34% / 5.69%, limit    run full-2
+                                       3% (open)
+=====================================  ======================  ===============
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final layout of the flow into
+``build/views/``, and ``make views VIEWS_FROM=DIR`` from another folder that
+holds ``6_final.def``, ``6_final.gds`` and ``6_final.v``. It ends with the
+views check. The whole run took under a minute on four threads (views-1).
+
+=====================================  ==================================================
+file                                   contents
+=====================================  ==================================================
+``dasyure_fpn.gds``                    the layout, a copy of ``6_final.gds``
+``dasyure_fpn.v``                      the netlist, a copy of ``6_final.v``, without the
+                                       physical-only cells
+``dasyure_fpn.pg.v``                   the netlist with ``VDD`` and ``VSS`` and every
+                                       instance, taps, fillers and decaps included
+``dasyure_fpn.lef``                    abstract: pins, supplies on the M7 bundles,
+                                       obstructions over the L on M1 to M7
+``dasyure_fpn_func_SS.lib``,           timing models of mode ``func`` at SS (0.63 V,
+``dasyure_fpn_func_FF.lib``            100 C) and FF (0.77 V, 0 C)
+``dasyure_fpn_shift_SS.lib``,          the same for mode ``shift``
+``dasyure_fpn_shift_FF.lib``
+``dasyure_fpn_SS.spef``,               extracted parasitics of the routed block
+``dasyure_fpn_FF.spef``
+``dasyure_fpn_func.sdc``,              the block's own constraints, copies of
+``dasyure_fpn_shift.sdc``              ``constraints/``
+=====================================  ==================================================
+
+Each model is written in a session of its own, so that no other corner's
+delays enter it, with the corner's parasitics and its mode's SDC without the
+``set_driving_cell`` lines, so that no driver on the clock port enters its
+arcs. Things to know when using them:
+
+- The models carry no on-chip-variation derate. Sign-off derates the block
+  by 5%, and the SRAMs by 10%, so the top should derate the block's cell as
+  it does its own paths.
+- The shift models came out the same as the functional ones but for the
+  clocks' pulse-width and period checks (views-1), so holding ``scan_en``
+  at 0 or 1 removes no arc.
+- The kit has one set of extraction rules, so the SS and FF parasitics hold
+  the same resistance and capacitance. A file is written for each corner so
+  that the top can read each corner's own.
+- The model's area is the L's, 103,132.986 um2, not the bounding box's.
+- The SDCs source the sign-off command's SDC helper for ``at_mean_arrival``.
+  A top that reads them needs that helper, or a reference pin of its own.
+
+``scripts/check_views.py`` checks every port of the netlist's top module in the
+LEF and each model, with its direction and bus width, the LEF's size and each
+model's area against the DEF's die, obstructions on M1 to M7 that cover the L
+and leave the notch open, no geometry on any other layer, supply pins on the
+DEF's M7 bundles, every pin shape against the DEF, the clock ports, setup and
+hold arcs on every input that the SDC budgets, and delay arcs on every output.
+It does not check the GDS, the netlist with supplies or the SPEF, and it does
+not compare the models' numbers with sign-off.
+
+Open items
+----------
+
+These are the open items of the block as the README lists them, and the
+limits of the views.
+
+- The static IR drop misses 3% on both rails over the line-buffer tier
+  (VDD 4.34%, VSS 5.69%, full-2). With the SRAMs at their timing view's
+  power alone it is still 3.61% and 4.64% (run ir-spec), and the grid already
+  takes 24.8% of the M7 tracks against 25%. ``signoff/pending`` keeps the
+  item.
+- ``LANES = 4`` is not built. The block exists at 8 lanes only.
+- Four mutants survive the testbench. By reasoning none changes what the
+  specification defines at the pins, but none was proved equivalent and none
+  has a test.
+- The equivalence checker gives no answer on a gate changed inside a blend
+  lane, a listed miss.
+- The layout carries about 37,000 hold buffers, most of them on the scan
+  paths, because the flow repairs hold with ``scan_en`` free.
+- The views come from the route-1 layout, which is not signed off, and must
+  be written again from the signed-off layout before tape-out.

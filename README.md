@@ -44,7 +44,7 @@ The figures below come from the runs named in the last column.
 | `flow/` | flow settings and our floorplan, macro, pin, grid and scan hooks |
 | `scripts/` | technology derivation and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, floorplan notes, design review |
+| `doc/` | specification, interface, floorplan notes, design review, integration notes (`doc/integration.rst`) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `tests/cases/` | inputs that the project's checks were seen to fail on |
@@ -64,6 +64,7 @@ is a tool the project needs and does not carry.
     make early         # constraints and taps on the placed design
     make routed        # router log and the routed checks of the sign-off command
     make own-checks    # GDS layers, SLVT share, floorplan and grid track share
+    make views         # hand-off views in build/views (GDS, LEF, Liberty, netlists, SPEF, SDC), then their check
     make check-cases   # every own check on its bad inputs
     make signoff       # everything from scratch, then the whole sign-off
 
@@ -76,9 +77,10 @@ sign-off command, the flow at full size to GDS, the early sign-off on the
 placed design, the floorplan check, the routed checks (unconstrained
 endpoints, constraints that match nothing, macros, supplies, opens, router
 DRC and slack, each failing unless `signoff/pending` lists it), the own
-checks, the four-state and scan shift simulations and the equivalence proof
-on the final netlist, and the bad inputs of the own checks, and ends with a
-line `N passed, N failed`. It takes about an hour on eight cores.
+checks, the hand-off views and their check, the four-state and scan shift
+simulations and the equivalence proof on the final netlist, and the bad
+inputs of the own checks, and ends with a line `N passed, N failed`. It
+takes about an hour on eight cores.
 
 ## Open items
 
