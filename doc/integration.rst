@@ -205,7 +205,7 @@ Hand-off views
 ``make views`` writes the views from the final layout of the flow into
 ``build/views/``, and ``make views VIEWS_FROM=DIR`` from another folder that
 holds ``6_final.def``, ``6_final.gds`` and ``6_final.v``. It ends with the
-views check. The whole run took under a minute on four threads (views-1).
+views check. The whole run took about a minute on four threads (views-1).
 
 =====================================  ==================================================
 file                                   contents

@@ -84,3 +84,13 @@ last whole sign-off, written by the command itself (``--record``, run full-2).
      - 0
      - 20,385 routed
      - 87,921
+   * - :doc:`views-1 <views-1>`
+     - 5852a42
+     - hand-off views of route-1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
