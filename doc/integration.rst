@@ -103,9 +103,9 @@ Port budgets
 
 The block's own constraints give every port a budget on its clock. The
 budgets count from the mean arrival of that clock at the block's registers,
-not from the clock pin, because the SDC takes its reference from the
-routed tree (``at_mean_arrival`` of the sign-off command's SDC helper). A top
-that clocks its own launching and capturing registers at the block's
+not from the clock pin, because the SDC takes its reference from the routed
+tree (``at_mean_arrival``, from the sign-off command's SDC procedures). A
+top that clocks its own launching and capturing registers at the block's
 insertion delay therefore sees the budgets as they stand. Every input is
 driven by a ``BUFx2_ASAP7_75t_L`` and every output carries 10 fF in sign-off.
 
@@ -242,8 +242,9 @@ arcs. Things to know when using them:
   the same resistance and capacitance. A file is written for each corner so
   that the top can read each corner's own.
 - The model's area is the L's, 103,132.986 um2, not the bounding box's.
-- The SDCs source the sign-off command's SDC helper for ``at_mean_arrival``.
-  A top that reads them needs that helper, or a reference pin of its own.
+- The SDCs source the sign-off command's SDC procedures
+  (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``. A top that reads them
+  needs those procedures, or a reference pin of its own.
 
 ``scripts/check_views.py`` checks every port of the netlist's top module in the
 LEF and each model, with its direction and bus width, the LEF's size and each
