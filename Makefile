@@ -101,4 +101,4 @@ signoff:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/synth build/flow build/signoff
+	rm -rf build/synth build/flow build/signoff build/views
