@@ -49,9 +49,13 @@ module dasyure_fpn #(
   output logic [7:0]   scan_out
 );
 
-  if (LANES != 8) begin : g_lanes_check
-    $error("dasyure_fpn: LANES must be 8");
+  // Whole beats at a fixed cadence leave 4 and 8 as the only widths.
+  if (LANES != 8 && LANES != 4) begin : g_lanes_check
+    $error("dasyure_fpn: LANES must be 4 or 8");
   end
+
+  // At 4 lanes the estimator's beat tag carries the half beat as its low bit.
+  localparam int BEAT_BITS = (LANES == 4) ? 11 : 10;
 
   // Output FIFO size and the input stage's credits: five cycles from accept
   // to transfer, two for the credit to come back along the arm, and one for
@@ -392,21 +396,27 @@ module dasyure_fpn #(
   // estimator: line buffer, residual filter, gradient gate, statistics
   logic                    window_valid;
   logic [9:0]              window_beat;
-  logic [(LANES+4)*42-1:0] window_outer;
-  logic [LANES*28-1:0]     window_inner;
-  logic [(LANES+4)*16-1:0] window_offset;
+  logic [503:0]            window_outer;
+  logic [223:0]            window_inner;
+  logic [191:0]            window_offset;
   logic                    line_buffer_busy;
+  logic                    lanes_valid;
+  logic [BEAT_BITS-1:0]    lanes_beat;
+  logic [(LANES+4)*42-1:0] lanes_outer;
+  logic [LANES*28-1:0]     lanes_inner;
+  logic [(LANES+4)*16-1:0] lanes_offset;
+  logic                    lanes_upstream_busy;
   logic                    residual_valid;
-  logic [9:0]              residual_beat;
+  logic [BEAT_BITS-1:0]    residual_beat;
   logic [LANES*5-1:0]      residual;
   logic                    residual_filter_busy;
   logic                    accept_valid;
-  logic [9:0]              accept_beat;
+  logic [BEAT_BITS-1:0]    accept_beat;
   logic [LANES*5-1:0]      accept_residual;
   logic [LANES-1:0]        accept_mask;
   logic                    gradient_gate_busy;
   logic                    stats_request;
-  logic [9:0]              stats_request_beat;
+  logic [BEAT_BITS-1:0]    stats_request_beat;
   logic                    stats_request_read;
   logic [LANES*32-1:0]     stats_read_data;
 
@@ -431,6 +441,35 @@ module dasyure_fpn #(
     .busy          (line_buffer_busy)
   );
 
+  // 4 lanes: every other window, in halves
+  if (LANES == 4) begin : g_split
+    fpn_window_split u_window_split (
+      .clk           (clk),
+      .rst           (rst_line_buffer),
+      .scan_en       (scan_en),
+      .pass_start    (pass_start),
+      .window_valid  (window_valid),
+      .window_beat   (window_beat),
+      .window_outer  (window_outer),
+      .window_inner  (window_inner),
+      .window_offset (window_offset),
+      .upstream_busy (line_buffer_busy),
+      .busy          (lanes_upstream_busy),
+      .half_valid    (lanes_valid),
+      .half_beat     (lanes_beat),
+      .half_outer    (lanes_outer),
+      .half_inner    (lanes_inner),
+      .half_offset   (lanes_offset)
+    );
+  end else begin : g_whole
+    assign lanes_valid = window_valid;
+    assign lanes_beat = window_beat;
+    assign lanes_outer = window_outer;
+    assign lanes_inner = window_inner;
+    assign lanes_offset = window_offset;
+    assign lanes_upstream_busy = line_buffer_busy;
+  end
+
   fpn_residual_filter #(
     .LANES (LANES)
   ) u_residual_filter (
@@ -438,11 +477,11 @@ module dasyure_fpn #(
     .rst            (rst_residual_filter),
     .scan_en        (scan_en),
     .cfg_clip       (cfg_clip),
-    .window_valid   (window_valid),
-    .window_beat    (window_beat),
-    .window_outer   (window_outer),
-    .window_offset  (window_offset),
-    .upstream_busy  (line_buffer_busy),
+    .window_valid   (lanes_valid),
+    .window_beat    (lanes_beat),
+    .window_outer   (lanes_outer),
+    .window_offset  (lanes_offset),
+    .upstream_busy  (lanes_upstream_busy),
     .busy           (residual_filter_busy),
     .residual_valid (residual_valid),
     .residual_beat  (residual_beat),
@@ -458,9 +497,9 @@ module dasyure_fpn #(
     .cfg_threshold   (cfg_threshold),
     .cfg_gain        (cfg_gain),
     .cfg_full_scale  (cfg_full_scale),
-    .window_valid    (window_valid),
-    .window_outer    (window_outer),
-    .window_inner    (window_inner),
+    .window_valid    (lanes_valid),
+    .window_outer    (lanes_outer),
+    .window_inner    (lanes_inner),
     .residual_valid  (residual_valid),
     .residual_beat   (residual_beat),
     .residual        (residual),

@@ -7,6 +7,7 @@ rtl/fpn_stream_out.sv
 rtl/fpn_drift.sv
 rtl/fpn_axil_regs.sv
 rtl/fpn_line_buffer.sv
+rtl/fpn_window_split.sv
 rtl/fpn_residual_filter.sv
 rtl/fpn_gradient_gate.sv
 rtl/fpn_column_stats.sv

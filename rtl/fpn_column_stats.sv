@@ -3,31 +3,36 @@
 // registered beside the macro, updated in one cycle and written back at t+2.
 // The frame-end pass uses the same path to read a beat and write it back as
 // zero, and the reset clear writes zero to every macro at the given address.
+// At 4 lanes the beat tag is {b, h} for half h of beat b, and one bank of eight
+// macros takes a half beat a word, macro {b[1:0], h} at word b[9:2].
 module fpn_column_stats #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter int BEAT_BITS = (LANES == 4) ? 11 : 10
 ) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
   input  logic                  accept_valid,
-  input  logic [9:0]            accept_beat,
+  input  logic [BEAT_BITS-1:0]  accept_beat,
   input  logic [LANES*5-1:0]    accept_residual,
   input  logic [LANES-1:0]      accept_mask,
   input  logic                  upstream_busy,
   output logic                  est_busy,
   input  logic                  stats_request,
-  input  logic [9:0]            stats_request_beat,
+  input  logic [BEAT_BITS-1:0]  stats_request_beat,
   input  logic                  stats_request_read,
   output logic [LANES*32-1:0]   stats_read_data,
   input  logic                  clear_active,
   input  logic [7:0]            clear_address
 );
-  localparam int BANKS = 2;
-  localparam int QUARTERS = 4;
+  // at 4 lanes the quarters below are eighths
+  localparam int BANKS = LANES / 4;
+  localparam int QUARTERS = 8 / BANKS;
+  localparam int QUARTER_BITS = $clog2(QUARTERS);
   localparam int BANK_LANES = LANES / BANKS;
 
-  if (LANES != 8) begin : g_lanes_check
-    $error("fpn_column_stats supports LANES = 8 only");
+  if (LANES != 8 && LANES != 4) begin : g_lanes_check
+    $error("fpn_column_stats supports LANES = 4 or 8 only");
   end
 
   logic gated_clk;
@@ -38,7 +43,7 @@ module fpn_column_stats #(
   logic [BANKS-1:0]       request_update;
   logic                   request_pass;
   logic                   request_read;
-  logic [9:0]             request_beat;
+  logic [BEAT_BITS-1:0]   request_beat;
   logic [LANES*5-1:0]     request_residual;
   logic [LANES-1:0]       request_mask;
   logic                   clear_pending;
@@ -48,14 +53,14 @@ module fpn_column_stats #(
   logic [BANKS-1:0]       middle_valid;
   logic [QUARTERS-1:0]    middle_quarter [BANKS];
   logic                   middle_pass;
-  logic [9:0]             middle_beat;
+  logic [BEAT_BITS-1:0]   middle_beat;
   logic [LANES*5-1:0]     middle_residual;
   logic [LANES-1:0]       middle_mask;
 
   // update and write-back
   logic [BANKS-1:0]       update_valid;
   logic                   update_pass;
-  logic [9:0]             update_beat;
+  logic [BEAT_BITS-1:0]   update_beat;
   logic [QUARTERS-1:0]    update_quarter [BANKS];
   logic [LANES*5-1:0]     update_residual;
   logic [LANES-1:0]       update_mask;
@@ -130,7 +135,8 @@ module fpn_column_stats #(
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
       read_needed[k] = request_update[k] | request_read;
-      read_blocked[k] = update_valid[k] & (update_beat[1:0] == request_beat[1:0]);
+      read_blocked[k] = update_valid[k]
+                      & (update_beat[QUARTER_BITS-1:0] == request_beat[QUARTER_BITS-1:0]);
     end
   end
 
@@ -142,15 +148,16 @@ module fpn_column_stats #(
       logic [7:0] address;
 
       assign write = update_valid[k] & update_quarter[k][q];
-      assign read = read_needed[k] & ~read_blocked[k] & (request_beat[1:0] == 2'(q));
+      assign read = read_needed[k] & ~read_blocked[k]
+                  & (request_beat[QUARTER_BITS-1:0] == QUARTER_BITS'(q));
 
       always_comb begin
         if (clear_pending) begin
           address = clear_word;
         end else if (write) begin
-          address = update_beat[9:2];
+          address = update_beat[BEAT_BITS-1:QUARTER_BITS];
         end else begin
-          address = request_beat[9:2];
+          address = request_beat[BEAT_BITS-1:QUARTER_BITS];
         end
       end
 
@@ -178,7 +185,7 @@ module fpn_column_stats #(
     end
     for (int k = 0; k < BANKS; k++) begin
       for (int q = 0; q < QUARTERS; q++) begin
-        middle_quarter[k][q] <= request_beat[1:0] == 2'(q);
+        middle_quarter[k][q] <= request_beat[QUARTER_BITS-1:0] == QUARTER_BITS'(q);
       end
     end
     middle_beat <= request_beat;
@@ -213,8 +220,10 @@ module fpn_column_stats #(
   // update
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      stored_word[k] = read_register[k][0] | read_register[k][1] | read_register[k][2]
-                     | read_register[k][3];
+      stored_word[k] = read_register[k][0];
+      for (int q = 1; q < QUARTERS; q++) begin
+        stored_word[k] = stored_word[k] | read_register[k][q];
+      end
       for (int j = 0; j < BANK_LANES; j++) begin
         int lane;
         lane = k * BANK_LANES + j;

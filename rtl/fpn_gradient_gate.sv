@@ -6,7 +6,8 @@
 // cycles after the window and is then delayed to meet the filter's residual,
 // which this unit passes on with the mask.
 module fpn_gradient_gate #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter int BEAT_BITS = (LANES == 4) ? 11 : 10
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -22,12 +23,12 @@ module fpn_gradient_gate #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [LANES*28-1:0]       window_inner,
   input  logic                      residual_valid,
-  input  logic [9:0]                residual_beat,
+  input  logic [BEAT_BITS-1:0]      residual_beat,
   input  logic [LANES*5-1:0]        residual,
   input  logic                      upstream_busy,
   output logic                      busy,
   output logic                      accept_valid,
-  output logic [9:0]                accept_beat,
+  output logic [BEAT_BITS-1:0]      accept_beat,
   output logic [LANES*5-1:0]        accept_residual,
   output logic [LANES-1:0]          accept_mask
 );
@@ -39,8 +40,8 @@ module fpn_gradient_gate #(
   localparam int DIFFERENCES = 5;
   localparam int SAMPLES = 7;
 
-  if (LANES != 8) begin : g_lanes_check
-    $error("fpn_gradient_gate supports LANES = 8 only");
+  if (LANES != 8 && LANES != 4) begin : g_lanes_check
+    $error("fpn_gradient_gate supports LANES = 4 or 8 only");
   end
 
   logic gated_clk;

@@ -4,34 +4,36 @@
 // offsets, then clipped. The constant multiply is split as 2731 = 2 * 5 * 273
 // + 1, with 273 = 256 + 17, over three stages. The offsets' term, a multiple
 // of 4096, is taken from the sum's high-pass a stage early, so the last add
-// before the shift has two operands and stays exact.
+// before the shift has two operands and stays exact. At 4 lanes the window is
+// half a beat, and the half is the lowest bit of the beat tag.
 module fpn_residual_filter #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter int BEAT_BITS = (LANES == 4) ? 11 : 10
 ) (
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      scan_en,
   input  logic [3:0]                cfg_clip,
   input  logic                      window_valid,
-  input  logic [9:0]                window_beat,
+  input  logic [BEAT_BITS-1:0]      window_beat,
   input  logic [(LANES+4)*42-1:0]   window_outer,
   input  logic [(LANES+4)*16-1:0]   window_offset,
   input  logic                      upstream_busy,
   output logic                      busy,
   output logic                      residual_valid,
-  output logic [9:0]                residual_beat,
+  output logic [BEAT_BITS-1:0]      residual_beat,
   output logic [LANES*5-1:0]        residual
 );
   localparam int COLUMNS = LANES + 4;
   localparam int STAGES = 7;
 
-  if (LANES != 8) begin : g_lanes_check
-    $error("fpn_residual_filter supports LANES = 8 only");
+  if (LANES != 8 && LANES != 4) begin : g_lanes_check
+    $error("fpn_residual_filter supports LANES = 4 or 8 only");
   end
 
   logic gated_clk;
   logic [STAGES-1:0] stage_valid;
-  logic [9:0] stage_beat [STAGES];
+  logic [BEAT_BITS-1:0] stage_beat [STAGES];
 
   logic [15:0]        row_sum [COLUMNS];
   logic signed [17:0] offset_centre_left [LANES];
