@@ -80,6 +80,9 @@ package fpn_model_pkg;
 
   class fpn_model;
 
+    // estimator width: at 4 lanes a centre row takes every other beat
+    int  lanes;
+
     // settings as the core will copy them at the next start of frame
     bit [31:0] settings[SETTINGS];
 
@@ -127,7 +130,11 @@ package fpn_model_pkg;
     int  blends;
     int  accepted_residuals;
 
-    function new();
+    // accepted residuals of the current frame by column and row parity
+    int  colour_count[2][COLUMNS];
+
+    function new(int lane_count = 8);
+      lanes = lane_count;
       for (int i = 0; i < SETTINGS; i++)
         settings[i] = setting_default(i);
       take_settings();
@@ -149,7 +156,7 @@ package fpn_model_pkg;
     endfunction
 
     function fpn_model clone();
-      fpn_model copy = new();
+      fpn_model copy = new(lanes);
       copy.settings = settings;
       copy.correct = correct;
       copy.estimate = estimate;
@@ -185,6 +192,7 @@ package fpn_model_pkg;
       copy.used_in_frame = used_in_frame;
       copy.blends = blends;
       copy.accepted_residuals = accepted_residuals;
+      copy.colour_count = colour_count;
       return copy;
     endfunction
 
@@ -265,6 +273,8 @@ package fpn_model_pkg;
         beat = 0;
         line = 0;
         accepted_residuals = 0;
+        foreach (colour_count[parity, c])
+          colour_count[parity][c] = 0;
       end else if (!in_frame) begin
         outside_error = 1;
       end else if (user) begin
@@ -318,9 +328,23 @@ package fpn_model_pkg;
       return rows[row % 5][column];
     endfunction
 
+    // Selected pairs are p = STRIDE j, j = 1, 2, ... At 4 lanes pair j takes
+    // the beats of parity j mod 2, so consecutive selected pairs alternate.
+    function bit row_used(int r);
+      return r >= 2 && ((r >>> 1) % stride) == 0;
+    endfunction
+
+    function bit beat_taken(int r, int b);
+      if (!row_used(r))
+        return 0;
+      if (lanes == 8)
+        return 1;
+      return (b % 2) == (((r >>> 1) / stride) % 2);
+    endfunction
+
     function void estimate_row(int r);
       int thr;
-      if (((r >>> 1) % stride) != 0)
+      if (!row_used(r))
         return;
       thr = (threshold * gain) >>> 4;
       if (thr > 16383)
@@ -339,6 +363,8 @@ package fpn_model_pkg;
         int gv;
         bit clipped = 0;
         int window[7];
+        if (!beat_taken(r, c / 8))
+          continue;
         if (res > clip)
           res = clip;
         if (res < -clip)
@@ -363,6 +389,7 @@ package fpn_model_pkg;
             clipped = 1;
         if (gh < thr && gv < thr && !clipped) begin
           accepted_residuals++;
+          colour_count[r % 2][c]++;
           if (hi[c] != 511 && lo[c] != 511) begin
             if (res >= 0)
               hi[c]++;

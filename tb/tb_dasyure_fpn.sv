@@ -2,8 +2,14 @@
 
 `timescale 1ps/1fs
 
-module tb_dasyure_fpn;
+module tb_dasyure_fpn #(
+  parameter int LANES = 8
+);
   import fpn_model_pkg::*;
+
+  // At 4 lanes the lanes take two cycles a beat, so a frame-end pass takes
+  // two cycles a beat and a column is estimated on half the centre rows.
+  localparam int BEAT_STEPS = 8 / LANES;
 
   // ports
   logic         clk = 1'b0;
@@ -41,6 +47,8 @@ module tb_dasyure_fpn;
   logic [7:0]   scan_in = '0;
   wire  [7:0]   scan_out;
 
+  // The sign-off bench builds the design as it stands. The 4-lane runs set
+  // LANES here and in dut from a configuration of their own.
   dasyure_fpn dut (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -249,6 +257,7 @@ module tb_dasyure_fpn;
   bit           pass_late_reported = 1'b0;
   longint       pass_close = 0;
   int           pass_beats = 0;
+  longint       pass_extra_max = 0;
   bit           have_accept = 1'b0;
   logic [111:0] accept_data;
   bit           accept_user;
@@ -272,6 +281,12 @@ module tb_dasyure_fpn;
   longint       last_close_edge = -1;
   longint       axil_reset_clk = -1000;
   longint       input_fire_cycle = -1;
+
+  // taken beats of consecutive lines accepted on consecutive edges, where an
+  // odd line pair hands over to an even one at 4 lanes
+  longint       last_taken_edge = -10;
+  int           last_taken_line = -10;
+  int           taken_back_to_back = 0;
 
   // capture of applied offsets for the dither and stripe measurements
   bit           capture_on = 1'b0;
@@ -323,11 +338,17 @@ module tb_dasyure_fpn;
     expected.push_back(entry);
     if (entry.in_frame)
       frame_beats_seen++;
+    if (entry.in_frame && entry.line < cand[0].height && cand[0].beat_taken(entry.line - 2, entry.beat)) begin
+      if (at == last_taken_edge + 1 && entry.line == last_taken_line + 1)
+        taken_back_to_back++;
+      last_taken_edge = at;
+      last_taken_line = entry.line;
+    end
     if (closed_first) begin
       pass_active = 1'b1;
       pass_late_reported = 1'b0;
       pass_close = at;
-      pass_beats = beats;
+      pass_beats = beats * BEAT_STEPS;
       total_frame_beats += frame_beats_seen;
       total_frame_cycles += at - frame_first_edge + 1;
       frames_closed++;
@@ -495,6 +516,8 @@ module tb_dasyure_fpn;
           if (cycle <= pass_close + pass_beats)
             fail($sformatf("s_axis_tready rose %0d cycles after the close, before a pass over %0d beats",
                            cycle - pass_close, pass_beats));
+          if (cycle - pass_close - pass_beats > pass_extra_max)
+            pass_extra_max = cycle - pass_close - pass_beats;
           pass_active = 1'b0;
         end else if (strict_ready && cycle >= pass_close + pass_beats + 96 && !pass_late_reported) begin
           fail($sformatf("s_axis_tready still low %0d cycles after the close of a frame of %0d beats a line",
@@ -838,6 +861,8 @@ module tb_dasyure_fpn;
   int base_level = 1000;
   int noise_amp = 0;
   int column_pattern[COLUMNS];
+  // added on odd rows only, so that a column's two colours differ
+  int colour_pattern[COLUMNS];
   int shading[COLUMNS];
   bit full_random = 1'b0;
   int flat_value = -1;
@@ -868,6 +893,7 @@ module tb_dasyure_fpn;
   function automatic void clear_field();
     foreach (column_pattern[c]) begin
       column_pattern[c] = 0;
+      colour_pattern[c] = 0;
       shading[c] = 0;
     end
     row_stripes.delete();
@@ -898,6 +924,8 @@ module tb_dasyure_fpn;
     if (flat_value >= 0)
       return flat_value;
     value = base_level + column_pattern[c] + shading[c];
+    if (y % 2 == 1)
+      value += colour_pattern[c];
     foreach (row_stripes[i])
       if (row_stripes[i].column == c && y >= row_stripes[i].first_row && y <= row_stripes[i].last_row)
         value += row_stripes[i].amplitude;
@@ -1068,7 +1096,8 @@ module tb_dasyure_fpn;
     int  beats_per_line = width32 * 4;
     real throughput;
     set_geometry(width32, height);
-    set_estimator(8, 1, 8, 5);
+    // a column sees 12 centre rows a frame, 6 at 4 lanes
+    set_estimator(8, 1, 8 / BEAT_STEPS, 5);
     base_level = 2000;
     noise_amp = 24;
     foreach (column_pattern[c])
@@ -1080,8 +1109,8 @@ module tb_dasyure_fpn;
     total_frame_cycles = 0;
     for (int f = 0; f < 5; f++) begin
       send_frame(beats_per_line, height);
-      // the next first beat comes exactly B + 96 cycles after the close
-      source_idle(beats_per_line + 95);
+      // the next first beat comes exactly B + 96 cycles after the close, 2B + 96 at 4 lanes
+      source_idle(beats_per_line * BEAT_STEPS + 95);
     end
     quiet_check("workload");
     if (cand[0].frames != 5)
@@ -1136,7 +1165,7 @@ module tb_dasyure_fpn;
     real left;
     real bound;
     // R well below P n keeps K at its cap: P stays above 2 Q = 32 and n >= 12
-    set_geometry(4, 16);
+    set_geometry(4, 12 * BEAT_STEPS + 4);
     set_setting(REG_NOISE_R, 256);
     set_estimator(8, 1, 8, 5);
     settle();
@@ -1145,7 +1174,7 @@ module tb_dasyure_fpn;
     clear_field();
     stripe_column = $urandom_range(100, 20);
     column_pattern[stripe_column] = 8;
-    learn_frames(16, 16, blends);
+    learn_frames(16, 12 * BEAT_STEPS + 4, blends);
     set_geometry(4, 64);
     settle();
     measure_frame(16, mean_out);
@@ -1178,9 +1207,9 @@ module tb_dasyure_fpn;
     random_stripes(width - 12, 16, 8);
     for (int c = 0; c < 12; c++)
       column_pattern[c] = 0;
-    set_geometry(4, 32);
+    set_geometry(4, 28 * BEAT_STEPS + 4);
     settle();
-    learn_frames(16, 32, blends);
+    learn_frames(16, 28 * BEAT_STEPS + 4, blends);
     noise_amp = 0;
     set_geometry(4, 64);
     settle();
@@ -2122,7 +2151,7 @@ module tb_dasyure_fpn;
   task automatic test_tall();
     int held[COLUMNS];
     int plateau_start[4] = '{8, 18, 36, 46};
-    int height = 1100;
+    int height = 1100 * BEAT_STEPS;
     real learned;
     real bound;
     set_geometry(2, height);
@@ -2131,11 +2160,11 @@ module tb_dasyure_fpn;
     clear_field();
     base_level = 1000;
     // column 10 only early, column 20 only after its counts are frozen
-    row_stripes.push_back('{10, 8, 0, 399});
-    row_stripes.push_back('{20, -8, 600, height});
+    row_stripes.push_back('{10, 8, 0, 400 * BEAT_STEPS - 1});
+    row_stripes.push_back('{20, -8, 600 * BEAT_STEPS, height});
     // column 30 fills its low count first, column 40 its high count
-    row_stripes.push_back('{30, -8, 0, 799});
-    row_stripes.push_back('{40, 8, 700, height});
+    row_stripes.push_back('{30, -8, 0, 800 * BEAT_STEPS - 1});
+    row_stripes.push_back('{40, 8, 700 * BEAT_STEPS, height});
     column_pattern[0] = 5;
     settle();
     send_frame(8, height);
@@ -2421,6 +2450,77 @@ module tb_dasyure_fpn;
   endtask
 
   // ---------------------------------------------------------------------------
+  // beat selection of the estimator
+  // ---------------------------------------------------------------------------
+
+  // Every column of the width must have accepted residuals from even and from
+  // odd rows, so from both of its colours, in the frame that just closed.
+  task automatic check_colours(string where, int width);
+    int missing = 0;
+    for (int c = 0; c < width; c++)
+      if (cand[0].colour_count[0][c] == 0 || cand[0].colour_count[1][c] == 0) begin
+        if (missing < 4)
+          fail($sformatf("%s: column %0d took %0d residuals from even rows and %0d from odd rows",
+                         where, c, cand[0].colour_count[0][c], cand[0].colour_count[1][c]));
+        missing++;
+      end
+    if (missing > 0)
+      fail($sformatf("%s: %0d of %0d columns without both colours", where, missing, width));
+  endtask
+
+  task automatic lanes_frames(string where, int width32, int height, int count, int gap_max);
+    int beats_per_line = width32 * 4;
+    set_geometry(width32, height);
+    settle();
+    for (int f = 0; f < count; f++) begin
+      send_frame(beats_per_line, height, gap_max);
+      source_idle(beats_per_line * BEAT_STEPS + 96);
+      if (cand[0].in_frame)
+        fail($sformatf("bench: %s frame %0d did not close", where, f));
+      check_colours($sformatf("%s, frame %0d", where, f), width32 * 32);
+    end
+    quiet_check(where);
+  endtask
+
+  // At 4 lanes a centre row takes every other beat, odd and even beats in
+  // turn from one selected pair to the next. With no horizontal blanking the
+  // last beat of an odd pair and beat 0 of the even pair after it arrive on
+  // consecutive edges. The frames learn a column pattern that differs between
+  // the two colours, so a column that misses some rows ends with other offsets
+  // than the model's and the next frame's output shows it.
+  task automatic test_lanes();
+    int strides[3] = '{3, 2, 4};
+    set_setting(REG_NOISE_R, 64);
+    clear_field();
+    base_level = 1500;
+    noise_amp = 3;
+    foreach (column_pattern[c]) begin
+      column_pattern[c] = int'($urandom_range(12, 0)) - 6;
+      colour_pattern[c] = int'($urandom_range(12, 0)) - 6;
+    end
+
+    // stride 1 with no horizontal blanking, at the smallest width and a wider one
+    set_estimator(8, 1, 4, 5);
+    lanes_frames("stride 1, no blanking, 64 columns", 2, 16, 3, 0);
+    lanes_frames("stride 1, no blanking, 256 columns", 8, 16, 3, 0);
+    $display("FIGURE pair_crossings_back_to_back %0d", taken_back_to_back);
+    $display("FIGURE pass_overhead_cycles %0d", pass_extra_max);
+    if (taken_back_to_back == 0)
+      fail("bench: no taken beats of consecutive lines arrived on consecutive edges");
+
+    // gaps of up to two cycles between beats
+    lanes_frames("stride 1, gaps", 3, 16, 2, 2);
+
+    // A stride of 4 selects only even pairs; counting selected pairs still
+    // alternates the beats. Stride 3 selects odd and even pairs in turn.
+    foreach (strides[i]) begin
+      set_estimator(8, strides[i], 2, 5);
+      lanes_frames($sformatf("stride %0d", strides[i]), 2, 40, 2, 0);
+    end
+    set_estimator(8, 1, 4, 5);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // random settings, scenes and stalls
   // ---------------------------------------------------------------------------
 
@@ -2527,15 +2627,16 @@ module tb_dasyure_fpn;
     void'($urandom(seed));
     for (int i = 0; i < SETTINGS; i++)
       shadow[i] = setting_default(i);
-    first = new();
+    first = new(LANES);
     cand.push_back(first);
     clear_field();
     case (test_name)
       "workload":     cycle_limit = 40000;
-      "tall":         cycle_limit = 60000;
+      "tall":         cycle_limit = 60000 * BEAT_STEPS;
+      "lanes":        cycle_limit = 60000;
       default:        cycle_limit = 80000;
     endcase
-    $display("test %s, seed %0d, clk period %.4f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, clk period %.4f ns, %0d lanes", test_name, seed, period_ns, LANES);
     power_up();
     case (test_name)
       "workload":     test_workload();
@@ -2550,6 +2651,7 @@ module tb_dasyure_fpn;
       "tall":         test_tall();
       "dither":       test_dither();
       "random":       test_random();
+      "lanes":        test_lanes();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
