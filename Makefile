@@ -52,8 +52,8 @@ routed: layout
 # The floorplan script's bad inputs take five minutes each and stay out of
 # CI; make check-cases runs them all.
 CI_CASES = $(CASES_TECH) $(CASES_GDS) $(CASES_SLVT) $(CASES_GRID)
-CI_STEPS = tech bench layout early check-floorplan routed own-checks fourstate-final scan-shift-final \
-           equiv-final ci-cases sim-cases equiv-case
+CI_STEPS = tech bench bench-lanes4 bench-lanes8 bench-lanes4-cases layout early check-floorplan routed \
+           own-checks fourstate-final scan-shift-final equiv-final ci-cases sim-cases equiv-case
 
 ci-cases:
 	$(MAKE) --no-print-directory check-cases CHECK_CASES="$(CI_CASES)"
