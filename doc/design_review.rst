@@ -56,9 +56,12 @@ First review
        two cycles.
      - medium
      - A one-beat holding register at the 4-lane estimator's input.
-     - Not built: the block is built at 8 lanes, where every beat is
-       estimated and the case cannot arise. The 4-lane build and its
-       simulation are open.
+     - Run lanes4-1 (``make bench-lanes4``): ``test=workload`` and
+       ``test=lanes`` at 4 lanes with no horizontal blanking, 18 taken
+       beats of an odd pair followed on the next edge by one of an even
+       pair in ``test=lanes``. With the holding register removed both
+       runs fail (``make bench-lanes4-cases``). The layout is built at 8
+       lanes, where the case cannot arise.
    * - R5
      - With 82 of 8,192 columns at +8 DN the drift is 0.080 DN. Rounding
        ``o - d`` to whole DN leaves the other columns at 0 and the applied
@@ -175,8 +178,11 @@ Second reading
        sample. An even stride at any lane count samples one colour only.
      - medium
      - The stride counts line pairs and uses both rows of a selected pair.
-       The alternation of beats at 4 lanes is to count selected pairs.
-     - ``test=tall`` at stride 3 (8 lanes); the 4-lane part is not built
+       The alternation of beats at 4 lanes counts selected pairs.
+     - ``test=tall`` at stride 3 (8 lanes). Run lanes4-1: ``test=lanes`` at
+       4 lanes, strides 1, 3, 2 and 4, every column with residuals from
+       both row parities in every frame. A model that alternates by line
+       pair fails it at stride 2.
    * - S6
      - A dither indexed by the line alone gives every column of a line the
        same threshold, so a zero-mean set of +0.5 and -0.5 DN offsets moves

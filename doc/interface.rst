@@ -57,7 +57,10 @@ both high. The input follows the AXI4-Stream rules: ``tready`` may be high
 without ``tvalid``, and the block never waits for ``tvalid`` before raising
 ``tready``. ``s_axis_tready`` is low during ``rst_n``, during the reset clear,
 while a frame-end pass runs, and when the output FIFO has no free credit. It
-drops on the edge that accepts the last beat of a frame.
+drops on the edge that accepts the last beat of a frame. In a 4-lane build
+the frame-end pass takes about twice as many cycles, so ``s_axis_tready``
+stays low about twice as long between frames (see the specification). The
+ports and registers are the same at 4 and 8 lanes.
 
 The output holds ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast``
 stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` low, and drops

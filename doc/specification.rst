@@ -116,7 +116,9 @@ Row selection
 
 A centre row ``r`` is used when ``(r >>> 1) mod STRIDE == 0``. The stride
 counts line pairs, so both rows of a selected pair are used and every column
-sees both of its colours.
+sees both of its colours. The selected pairs of a frame are numbered
+``j = (r >>> 1) / STRIDE``, from 1 for the first. A 4-lane build uses ``j``
+to choose the beats it estimates (see "Four lanes" below).
 
 Residual
 ~~~~~~~~
@@ -304,7 +306,9 @@ pipeline and the drift division, and is bounded by ``B + 96`` cycles. A
 sensor that leaves at least ``B + 96`` cycles between the last beat of a frame
 and the first beat of the next never sees ``s_axis_tready`` drop. At 8,192
 columns that is 1,120 cycles, 0.77 us, far below the vertical blanking of any
-practical sensor mode. ``STALL_COUNT`` counts cycles in which
+practical sensor mode. A 4-lane build blends two cycles a beat, so there the
+bound is ``2B + 96`` cycles, 2,144 cycles or 1.48 us at 8,192 columns.
+``STALL_COUNT`` counts cycles in which
 ``s_axis_tvalid`` is high while a pass or the reset clear holds
 ``s_axis_tready`` low.
 
@@ -325,7 +329,8 @@ line buffer     20     slot ``s`` (line mod 5) by quarter ``q = b[1:0]``, word
 statistics      8      even bank (columns 0 to 3 of a beat) and odd bank
                        (columns 4 to 7), four macros each on ``b[1:0]``, word
                        ``b[9:2]``, 32 bits a column. Read at t, written back
-                       at t + 2
+                       at t + 2. One bank of eight at 4 lanes (see "Four
+                       lanes")
 offsets         4      macro ``b[1:0]``, word ``b[9:2]``, 8 columns of 16 bits
 variances       4      as offsets
 ==============  =====  ======================================================
@@ -396,6 +401,8 @@ module                   function
 ``fpn_stream_in``        input register, beat and line counters, frame
                          control and errors, credits and ``s_axis_tready``
 ``fpn_line_buffer``      five line slots, the 5-row window
+``fpn_window_split``     at 4 lanes only: taken beats, holding register,
+                         halves to the lanes
 ``fpn_residual_filter``  three-row sums, high-passes, residual per lane
 ``fpn_gradient_gate``    gradients, clipped-sample rule, accept per lane
 ``fpn_column_stats``     statistics read-modify-write, clearing
@@ -409,6 +416,80 @@ module                   function
 ``fpn_clock_gate``       clock-gate wrapper, the only place naming the cell
 =======================  ====================================================
 
-``LANES`` sets the width of the filter, gate, statistics update and blend.
-The planned and built value is 8, so every beat is estimated and the blend
-takes one beat per cycle.
+``LANES`` sets the width of the filter, gate, statistics update and blend,
+and takes the value 8 or 4. The planned and laid-out value is 8, so every
+beat is estimated and the blend takes one beat per cycle. At 4 lanes the
+estimator takes every other beat, as the next section describes, and
+``fpn_window_split`` sits between the line buffer and the filter and gate.
+Values 5 to 7 are not offered, because the estimator must take whole beats
+at a fixed cadence, and the RTL stops elaboration for any value other than 4
+and 8.
+
+Four lanes
+----------
+
+A 4-lane build has the same ports, registers, correction and latency as the
+8-lane one. Only the estimator and the blend change: each column is estimated
+on half of the used centre rows, and the frame-end pass takes two cycles a
+beat. The build is simulated and synthesized (64,855 cells, run lanes4-1),
+but it has no floorplan yet.
+
+Beat selection
+~~~~~~~~~~~~~~
+
+Selected pair ``j`` takes the beats ``b`` with ``b mod 2 = j mod 2``, so the
+first selected pair of a frame takes the odd beats, the second the even
+beats, and so on. Each taken beat keeps the lanes for two cycles, columns 0
+to 3 and then columns 4 to 7. Since the alternation counts selected pairs
+and not line pairs, every column gets both rows of every other selected pair
+at any stride, and with them both of its colours. Counting line pairs would
+not do: at a stride of 2 or 4 every selected pair is an even line pair, and
+the odd beats would never be estimated.
+
+A column sees half as many rows as at 8 lanes, so its counts saturate after
+about 2,044 centre rows, and the stride should be at least
+``ceil((H - 4) / 2044)``.
+
+Holding register
+~~~~~~~~~~~~~~~~
+
+Inside a line the taken beats are at least two cycles apart. Where an odd
+selected pair ends and an even one begins with no horizontal blanking, two
+taken beats come back to back. At stride 1, for example, row 3 ends pair 1,
+which takes the odd beats, with its taken beat ``B - 1`` on cycle ``t``, and
+row 4 opens pair 2 with its taken beat 0 on cycle ``t + 1``. The second beat
+then waits one cycle in a holding register at the estimator's input. The
+lanes stay one cycle behind through the rest of the even pair. Where that
+pair ends, beat 1 of the next odd pair comes at least three cycles after the
+last taken beat, which clears the lag. One register is therefore always
+enough, and the unit asserts in simulation that it never finds it full.
+
+The window reaches ``fpn_window_split`` for the rows of selected pairs only,
+two rows a pair, so the unit finds ``j`` by counting window rows since the
+last frame-end pass or reset.
+
+Statistics and blend
+~~~~~~~~~~~~~~~~~~~~
+
+The estimator tags each half beat with ``g = 2b + h`` for half ``h`` of beat
+``b``. The eight statistics macros form one bank of four columns a word:
+half beat ``g`` lives in macro ``g mod 8`` at word ``b[9:2]``. In any four
+cycles in a row the lanes' half beats fall in four different macros, so a
+read-modify-write, written back two cycles after its read, never meets
+another access to its macro.
+
+The pass steps through the ``2B`` half beats, one a cycle, through four
+blend lanes. The offset and variance words of a beat are read once, with the
+statistics of its first half, and the lanes take the lower or upper half of
+them in turn. The new words are written whole once both halves are out, 22
+cycles (11 beats) after their read, so a read and a write-back never share a
+macro. The drift sums the written words as at 8 lanes.
+
+Cells
+~~~~~
+
+The plan put a 4-lane build at about 45,000 cells. Synthesis gives 64,855
+(run lanes4-1). The blend lanes, filter, gate and statistics shrink by about
+27,300 cells, but the line buffer keeps its full width, since a taken beat
+needs the columns of its neighbours on both sides, and ``fpn_window_split``
+adds 4,175.

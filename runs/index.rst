@@ -84,3 +84,13 @@ last whole sign-off, written by the command itself (``--record``, run full-2).
      - 0
      - 20,385 routed
      - 87,921
+   * - :doc:`lanes4-1 <lanes4-1>`
+     - 21da307
+     - synthesis and RTL simulation at 4 lanes
+     - +1 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,696
+     - 64,855

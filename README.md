@@ -61,6 +61,7 @@ is a tool the project needs and does not carry.
     make place         # floorplan, macros, pins, grid, scan swap, placement
     make layout        # clock trees, routing, routed repair, GDS
     make bench         # lock, design rules, testbench, mutants and coverage
+    make bench-lanes4  # the testbench on the 4-lane RTL (bench-lanes8, bench-lanes4-cases)
     make early         # constraints and taps on the placed design
     make routed        # router log and the routed checks of the sign-off command
     make own-checks    # GDS layers, SLVT share, floorplan and grid track share
@@ -72,7 +73,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the lock comparison, the testbench, mutants and coverage through the
-sign-off command, the flow at full size to GDS, the early sign-off on the
+sign-off command, the testbench on the 4-lane RTL and on its two bad inputs,
+the flow at full size to GDS, the early sign-off on the
 placed design, the floorplan check, the routed checks (unconstrained
 endpoints, constraints that match nothing, macros, supplies, opens, router
 DRC and slack, each failing unless `signoff/pending` lists it), the own
@@ -92,8 +94,12 @@ Beyond those:
   4.1 mW alone the drop is still 3.61% on VDD and 4.64% on VSS (run ir-spec
   in `runs/route-1.rst`), so the grid misses as well, and it already takes
   24.8% of the M7 tracks against 25%.
-- `LANES = 4` is not built: the RTL accepts 8 only (review items R4, S4 and
-  the 4-lane half of S5).
+- `LANES = 4` is built in the RTL and simulated (run lanes4-1 in
+  `runs/lanes4-1.rst`, review items R4 and S5), but it has no floorplan or
+  layout, so review item S4 is open. It synthesizes to 64,855 cells against
+  the planned 45,000. The sign-off command's mutants and coverage run at 8
+  lanes only, so `fpn_window_split` and the 4-lane generate blocks have no
+  mutant or coverage check.
 - Four mutants survive the bench (run full-2, 29 of 30 and 17 of 20
   caught). By reasoning, none changes what the specification defines at the
   pins: a bit of the offset word-0 clear is rewritten by every blend before
