@@ -170,8 +170,12 @@ Second reading
        moving the statistics into the arm cannot fit them.
      - medium
      - The block is built at 8 lanes, whose outline holds the three tiers.
-       A checked arrangement for the 4-lane outline is open.
-     - Open
+       The 4-lane build keeps that outline instead of one sized from its
+       own area, and its eight statistics macros take the two 8-lane bank
+       positions.
+     - Run place-lanes4 (record lanes4-1): the 4-lane netlist placed on the
+       8-lane outline with every macro in its tier, 54% utilization, -48 ps
+       at placement. Not routed.
    * - S5
      - At 4 lanes a row stride of 4 selects only even line pairs, whose
        estimator beats are the even ones, so half the columns never get a

@@ -147,9 +147,10 @@ foreach inst [$block getInsts] {
     set tier [lindex $quarter_tier $quarter]
     set side [lindex $quarter_side $quarter]
   } elseif { [regexp "u_column_stats.*g_bank${index}.*g_quarter${index}.*u_sram.*u_macro" $name -> bank quarter] } {
-    set pair_x [expr {$statistics_x + $bank * $pair_pitch}]
-    set tier [lindex $quarter_tier $quarter]
-    set side [lindex $quarter_side $quarter]
+    # At 4 lanes the one bank holds eight macros in two pair positions.
+    set pair_x [expr {$statistics_x + ($bank + $quarter / 4) * $pair_pitch}]
+    set tier [lindex $quarter_tier [expr {$quarter % 4}]]
+    set side [lindex $quarter_side [expr {$quarter % 4}]]
   } elseif { [regexp "u_offset_store.*g_quarter${index}.*u_(offset|variance)_sram.*u_macro" $name -> quarter kind] } {
     set pair_x [expr {$offset_x + $quarter * $pair_pitch}]
     set tier 3

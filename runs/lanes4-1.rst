@@ -149,3 +149,36 @@ Not checked
   4-lane netlist.
 - The 4-lane runs use the simulator of ``tools/sim.mk`` only, not the one
   the sign-off command builds its bench with.
+
+Placement on the 8-lane outline
+-------------------------------
+
+Review item S4 found that an outline sized from the 4-lane area (about
+414 x 259 um) cannot hold the three macro tiers. The 4-lane build therefore
+keeps the 8-lane outline, whose size the macros set. The macro script now
+places the one statistics bank's eight macros in the two pair positions of
+the 8-lane banks, and the same flow was run through placement on the 4-lane
+netlist (run place-lanes4, 4 threads)::
+
+  make place LANES=4 SYNTH_DIR=$PWD/build/synth4 FLOW_VARIANT=lanes4 NUM_CORES=4
+
+The macro fit is the 8-lane one (two tiers of 84 um in the 177.4 um lower
+body with 9.4 um between them, the arm tier above an 11.8 um correction
+band), and every macro and region was placed. Utilization over the L is
+54% after placement, against 62% at 8 lanes, so the own floorplan check,
+whose target is the 8-lane 62 +- 5%, was not run on it.
+
+==========================  ===================  ==================
+figure                      place-lanes4         place-4 (8 lanes)
+==========================  ===================  ==================
+netlist cells               64,855               87,957
+worst setup slack, placed   -48.0 ps             -39 ps
+total negative slack        -1.03 ns             -0.86 ns
+worst path                  ``m_axis_tdata[79]``  output stage
+                            from the output
+                            stage's head
+==========================  ===================  ==================
+
+As at 8 lanes the worst paths end at the output pins, and the next is a
+line-buffer slot enable into its macro (-13 ps). The 4-lane layout was not
+taken past placement, so its tree, routing and sign-off are not checked.
