@@ -107,15 +107,17 @@ First review
      - VDD and VSS alternate along each column as well, so both nets reach
        every column, and the arm's end beside the notch gets extra M6.
      - Sign-off IR with every bump site as a source: run full-2 (route-1)
-       reads 4.34% on VDD and 5.69% on VSS, still open (see the run record)
+       read 4.34% on VDD and 5.69% on VSS. With wide M5 pairs, extra M5
+       where a net's bumps are far and the arm's M6 pairs moved under the
+       notch, run full-3 (route-2) reads 2.42% and 2.49%.
    * - R10
      - One 0.544 um M7 strap per column drops 35 mV between bumps, and each
        strap blocks about 11 tracks with its spacing.
      - medium
      - Bundles of 0.544 um straps, about 4.4 um of metal per net in each
        column, with the track share counted with spacing.
-     - The same IR run (open) and the track-share script (M6 and M7 within
-       their shares, route-1)
+     - The same IR runs (full-3 passes) and the track-share script (M6
+       18.8% and M7 24.8%, route-2)
    * - R11
      - Two upright tiers need 168 of the lower body's 175 um, and ten line
        buffer macros need 215 to 239 um against the notch's 173 um.

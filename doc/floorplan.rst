@@ -134,11 +134,14 @@ layer  wires
 =====  ===================================================================
 M1     followpins, 0.018 um
 M2     followpins, 0.018 um
-M5     VDD and VSS straps of 0.12 um, pitch 5.376 um, crossing every macro
-       and dropping V4 vias onto its M4 rails
+M5     VDD and VSS pairs of 0.408 um straps, 0.072 um apart, every
+       2.688 um, crossing every macro and dropping V4 vias onto its M4
+       rails; one more 0.6 um strap between the pairs, of VDD right of
+       x = 370 um and of VSS over the first 38 um right of the notch's
+       inner edge
 M6     bundles of 2 VDD and 2 VSS wires of 0.544 um, every 16.896 um; one
-       more VDD and VSS pair halfway between them over the arm, and one
-       just below the notch's lower edge
+       more VDD and VSS pair halfway between them in the three intervals
+       below the notch, and one just below the notch's lower edge
 M7     a bundle of 7 VDD and 7 VSS wires of 0.544 um under each bump column
 =====  ===================================================================
 
@@ -154,44 +157,56 @@ spacing rule.
 The plan estimated 4.4 um of M7 per net in each column. Eight wires per net
 would close 176 of the 625 tracks in a 40 um column (28%), over the limit of
 25%, so each net has seven (3.81 um). ``scripts/grid_tracks.tcl`` measures the
-shares on the floorplan database (stage ``2_floorplan``) of the flow on the
-derived kit.
+shares on the final layout.
 
 =====  =================  ===========  ==========  =====
 layer  estimate           measured     limit       margin
 =====  =================  ===========  ==========  =====
 M7     154 / 625 = 24.6%  24.8%        25%         0.2
-M6     44 / 264 = 16.7%,  18.3%        20%         1.7
-       66 / 264 over the
-       arm
+M6     44 / 264 = 16.7%,  18.8%        20%         1.2
+       66 / 264 in the
+       three intervals
+       below the notch
 =====  =================  ===========  ==========  =====
 
 The M7 figure is a little over the estimate because the VDD half of the bundle
 at x = 260 um lies inside the arm and runs up it. Note that the M7 margin is
 0.2 points, so no further M7 strap fits.
 
-The drop figures below follow the plan's method, with 3.1 uA/um2 and the
-platform's sheet resistances (about 0.40 ohm per square on M7 and 0.38 on M6).
-They are estimates, and the sign-off IR run measures the drop.
+M5 has no track limit, and it is where the grid gets its strength. The
+first grid had thin M5 (0.12 um every 5.376 um) and followed the plan's
+estimate, which assumed 3.1 uA/um2. The sign-off measured 4.34% on VDD and
+5.69% on VSS (run full-2), because the macros are charged 8.1 mW each and the
+line buffer's corner of the die draws about 9 uA/um2. Trials on that
+layout, with the resistance of one layer at a time set to almost zero,
+showed where the drop came from: M7 with its vias took about 2.4 points,
+M6 0.7, M5 with its vias 1.4 and the rails and lower vias 1.2 (record
+route-2). The present M5 pairs carry vertical current beside M7 and feed
+each macro's rails from straps 2.7 um apart. They close about 40% of the M5
+tracks. Only two columns of cuts join each rail to an M5 strap, so the via
+stacks leave most of the M3 and M4 tracks under the straps to signals.
 
-* Along M7 between feeds of one net 80 um apart, a column's 40 um strip draws
-  124 uA/um through 0.105 ohm/um, about 10 mV at the midpoint.
-* Across M6 between columns 40 um apart, 1.088 um of each net every 16.896 um
-  is 5.9 ohm per square, about 4 mV.
-* At the arm's end, up to 39 um beyond the last column and fed from one side,
-  the arm's extra M6 brings M6 to 3.9 ohm per square, about 9 mV. This is the
-  weakest spot. The VDD half of the bundle at x = 260 um also runs up this end
-  of the arm.
+Two spots lie far from their own net's bumps and get one extra M5 strap
+between the pairs. Right of x = 370 um the VDD sites at y = 180 um fall in
+the notch, so that corner takes its VDD from sites 40 to 77 um away. Right
+of the notch's inner edge the bundle at x = 260 um has its first VSS site at
+y = 60 um. The M6 pairs that the arm had are now below the notch, where the
+macros draw most of the power. With wide M5 the arm's drop stays at
+1.8% on VDD and 2.1% on VSS without them, in the trial of the final grid on
+the full-2 layout (record route-2).
+
+The sign-off of the layout with this grid reads 2.42% on VDD and 2.49% on
+VSS at 360 mW (run full-3).
 
 Bump sites
 ----------
 
 ``scripts/bumps.tcl`` reads the placed or floorplan database and writes
 ``signoff/dasyure_fpn.power.toml``, which the sign-off configuration includes.
-Of the 77 sites on the array inside the bounding box, 15 lie over the notch and
-belong to the neighbour. Each of the other 62 (31 VDD, 31 VSS) is a source on
-every M7 wire of its net's bundle at the site's height, so each net gets 217
-source points. The site at (20, 20) um is VDD. The file must be generated
+Of the 77 sites on the array inside the bounding box, 12 lie over the notch and
+belong to the neighbour. Each of the other 65 (33 VDD, 32 VSS) is a source on
+every M7 wire of its net's bundle at the site's height, so VDD gets 231
+source points and VSS 220. The site at (20, 20) um is VDD. The file must be generated
 again whenever the outline or the grid changes.
 
 Scan

@@ -10,10 +10,10 @@ open. The function and the registers are in the specification and the
 interface description, and the floorplan notes derive the outline and the
 grid.
 
-The block is not signed off. The whole sign-off of the last layout gives
-SIGNOFF OPEN, with the static IR drop as the one open check (run full-2).
-The layout figures below are those of the route-1 layout, and the figures of
-the views those of run views-1, which wrote them from that layout.
+The block is signed off. The whole sign-off of the last layout gives
+SIGNOFF PASS (run full-3). The layout figures below are those of the route-2
+layout, and the figures of the views those of run views-2, which wrote them
+from that layout.
 
 Outline and layers
 ------------------
@@ -38,15 +38,16 @@ itself. Its ``SIZE`` is the bounding box, and its obstructions cover the two
 rectangles of the L and leave the notch open. An overlap check at the top that
 uses the macro's size will therefore report the neighbour in the notch, and
 that report is expected. The pins on the notch's edge stop 0.1 um short of it,
-and the neighbour's wires bridge that gap.
+and the neighbour's wires bridge that gap. The spans are those of the
+LEF's pin shapes (views-2).
 
 ========================================  ========================  =====  ===============
 pins                                      edge                      layer  span (um)
 ========================================  ========================  =====  ===============
-``s_axis_*`` (116)                        notch's inner edge        M4     y 180.5 to 265
-``m_axis_*`` (116)                        left edge, beside the     M4     y 180.5 to 265
+``s_axis_*`` (116)                        notch's inner edge        M4     y 183.3 to 268.4
+``m_axis_*`` (116)                        left edge, beside the     M4     y 183.3 to 268.4
                                           arm
-``s_axil_*``, ``scan_*``, ``clk``,        bottom edge, under the    M5     x 100.0 to 189.5
+``s_axil_*``, ``scan_*``, ``clk``,        bottom edge, under the    M5     x 100.4 to 195.3
 ``rst_n`` (127)                           middle column
 ========================================  ========================  =====  ===============
 
@@ -66,18 +67,18 @@ Paths between the two domains are ordinary synchronous paths, with no
 exception and no synchronizer, so a phase offset between the clocks at the
 pins eats into those paths. Inside the block the register clock's root takes
 delay cells until its mean arrival at the registers is within 5 ps of the
-core clock's at SS (run route-1).
+core clock's at SS (run route-2).
 
 The block's clock trees add the insertion delays below, from the pin to the
-registers, for a rising edge at the pin with no transition time (views-1).
+registers, for a rising edge at the pin with no transition time (views-2).
 They are in the timing models as the clock pins' ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
 
 ==================  =====================  =====================
 clock               SS, min to max (ps)    FF, min to max (ps)
 ==================  =====================  =====================
-``clk``             294.2 to 342.6         177.7 to 216.3
-``s_axil_aclk``     325.4 to 350.9         197.2 to 213.4
+``clk``             297.3 to 351.7         178.9 to 219.9
+``s_axil_aclk``     327.4 to 344.3         195.9 to 208.3
 ==================  =====================  =====================
 
 Resets
@@ -128,32 +129,32 @@ clock uncertainty is 20 ps for setup and 8 ps for hold in both modes.
 The timing models state what the block itself needs at its pins. Setup and
 hold count from the clock edge at the pin, so the insertion delay shows in
 them. A negative setup lets data arrive after the edge. The figures are the
-first entries of the tables, at the smallest transition and load (views-1,
+first entries of the tables, at the smallest transition and load (views-2,
 mode ``func``).
 
 =============================  ======================  ======================
 inputs                         SS setup / hold (ps)    FF setup / hold (ps)
 =============================  ======================  ======================
-``s_axis_*``                   -1.4 / 225.2            -1.3 / 146.4
-``m_axis_tready``              -44.1 / 229.1           -34.1 / 138.9
-``rst_n``                      -153.2 / 241.5          -98.6 / 151.3
-``s_axil_*``                   183.0 / 288.2           94.5 / 178.4
-``scan_in[6:0]``               -120.6 / 261.3          -75.4 / 155.4
-``scan_in[7]``                 -112.3 / 200.1          -87.8 / 140.7
+``s_axis_*``                   -27.2 / 283.1           -24.1 / 174.8
+``m_axis_tready``              -53.7 / 238.6           -43.4 / 152.0
+``rst_n``                      -176.4 / 264.8          -111.7 / 163.3
+``s_axil_*``                   66.4 / 300.1            32.8 / 178.0
+``scan_in[6:0]``               -107.9 / 292.2          -79.5 / 173.8
+``scan_in[7]``                 -168.6 / 257.6          -111.9 / 161.6
 =============================  ======================  ======================
 
 =============================  ============================  ============================
 outputs                        SS clock to output (ps)       FF clock to output (ps)
 =============================  ============================  ============================
-``s_axis_tready``              508.6 to 530.6                295.2 to 307.2
-``m_axis_*``                   423.5 to 525.0                250.9 to 303.7
-``s_axil_*``                   438.3 to 748.7                265.7 to 396.7
-``scan_out[6:0]``              413.1 to 515.7                246.9 to 295.0
-``scan_out[7]``                444.8 to 461.2                268.8 to 279.3
+``s_axis_tready``              513.2 to 545.9                294.1 to 305.7
+``m_axis_*``                   433.6 to 522.9                259.6 to 304.5
+``s_axil_*``                   440.7 to 753.0                256.9 to 376.3
+``scan_out[6:0]``              434.2 to 469.6                253.5 to 278.3
+``scan_out[7]``                444.2 to 458.4                261.5 to 269.1
 =============================  ============================  ============================
 
-For example, the slowest register output at SS leaves the pin 748.7 ps after
-the ``s_axil_aclk`` edge at the pin, which leaves the top 630 ps of the
+For example, the slowest register output at SS leaves the pin 753.0 ps after
+the ``s_axil_aclk`` edge at the pin, which leaves the top 626 ps of the
 1,379.2 ps cycle.
 
 The two byte-address bits ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``
@@ -166,7 +167,7 @@ Scan
 Full scan uses eight chains of SDFH flops. Chains 0 to 6 run on ``clk`` from
 ``scan_in[0:6]`` to ``scan_out[0:6]`` with 4,288 or 4,289 flops each, and
 chain 7 runs on ``s_axil_aclk`` from ``scan_in[7]`` to ``scan_out[7]`` with
-233 flops (route-1). No chain crosses clocks. The chains invert, because SDFH
+233 flops (route-2). No chain crosses clocks. The chains invert, because SDFH
 has only QN.
 
 ``scan_en`` is 0 in mode ``func`` and 1 in mode ``shift``, where both clocks
@@ -184,7 +185,7 @@ left corner of the bounding box being the origin. VDD and VSS alternate along
 each column and between neighbouring columns, in a checkerboard, and the
 site at (20, 20) um is VDD. Of the 77 sites inside the bounding box, 12 lie
 over the notch and belong to the neighbour, and 65 (33 VDD, 32 VSS) land on
-the block (bump list of the route-1 layout). Each site lands on its net's
+the block (bump list of the route-2 layout). Each site lands on its net's
 M7 bundle, seven wires of 0.544 um under each bump column. The LEF's ``VDD``
 and ``VSS`` pins are exactly these bundles, 77 shapes a net, and carry no
 other shape.
@@ -193,10 +194,10 @@ other shape.
 figure                                 value                   source
 =====================================  ======================  ===============
 VDD at SS / TT / FF                    0.63 / 0.70 / 0.77 V    kit's Liberty
-power at the bench workload, typical   361 mW, 290 mW of it    run full-2
+power at the bench workload, typical   360 mW, 290 mW of it    run full-3
                                        in the 36 SRAMs
-static IR drop, VDD / VSS              4.34% / 5.69%, limit    run full-2
-                                       3% (open)
+static IR drop, VDD / VSS              2.42% / 2.49%, limit    run full-3
+                                       3%
 =====================================  ======================  ===============
 
 Hand-off views
@@ -205,7 +206,7 @@ Hand-off views
 ``make views`` writes the views from the final layout of the flow into
 ``build/views/``, and ``make views VIEWS_FROM=DIR`` from another folder that
 holds ``6_final.def``, ``6_final.gds`` and ``6_final.v``. It ends with the
-views check. The whole run took about a minute on four threads (views-1).
+views check. The whole run took about a minute on four threads (views-2).
 
 =====================================  ==================================================
 file                                   contents
@@ -235,9 +236,9 @@ arcs. Things to know when using them:
 - The models carry no on-chip-variation derate. Sign-off derates the block
   by 5%, and the SRAMs by 10%, so the top should derate the block's cell as
   it does its own paths.
-- The shift models came out the same as the functional ones but for the
-  clocks' pulse-width and period checks (views-1), so holding ``scan_en``
-  at 0 or 1 removes no arc.
+- The shift models hold the same arcs as the functional ones. At SS they
+  differ only in the clocks' pulse-width and period checks, and at FF by at
+  most 0.17 ps (views-2), so holding ``scan_en`` at 0 or 1 removes no arc.
 - The kit has one set of extraction rules, so the SS and FF parasitics hold
   the same resistance and capacitance. A file is written for each corner so
   that the top can read each corner's own.
@@ -261,18 +262,18 @@ Open items
 These are the open items of the block as the README lists them, and the
 limits of the views.
 
-- The static IR drop misses 3% on both rails over the line-buffer tier
-  (VDD 4.34%, VSS 5.69%, full-2). With the SRAMs at their timing view's
-  power alone it is still 3.61% and 4.64% (run ir-spec), and the grid already
-  takes 24.8% of the M7 tracks against 25%. ``signoff/pending`` keeps the
-  item.
-- ``LANES = 4`` is not built. The block exists at 8 lanes only.
-- Four mutants survive the testbench. By reasoning none changes what the
+- The block's drop is 2.42% and 2.49% of the 3% limit. In a hierarchy the
+  limit is shared between the levels, so the chip's grid above the bumps
+  has about 0.5 points left (full-3).
+- ``LANES = 4`` is built in the RTL and simulated, and placed on the 8-lane
+  outline, but it was not routed or signed off. The views are of the 8-lane
+  block.
+- Three mutants survive the testbench. By reasoning none changes what the
   specification defines at the pins, but none was proved equivalent and none
   has a test.
 - The equivalence checker gives no answer on a gate changed inside a blend
   lane, a listed miss.
-- The layout carries about 37,000 hold buffers, most of them on the scan
-  paths, because the flow repairs hold with ``scan_en`` free.
-- The views come from the route-1 layout, which is not signed off, and must
-  be written again from the signed-off layout before tape-out.
+- The layout carries 34,372 hold buffers, most of them on the scan paths,
+  because the flow repairs hold with ``scan_en`` free (route-2).
+- ``make views`` writes the views from whatever layout the build holds, so
+  they must be written again after any change to the layout.

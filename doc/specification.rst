@@ -344,12 +344,12 @@ never fall on one macro in the same cycle.
 Clocks, resets and modes
 ------------------------
 
-==============  ============  ==============================================
-clock           period        domain
-==============  ============  ==============================================
-``clk``         0.6896 ns     pixel path, estimator, blend, status
-``s_axil_aclk`` 1.3792 ns     AXI4-Lite slave and the setting registers
-==============  ============  ==============================================
+===============  ============  ==============================================
+clock            period        domain
+===============  ============  ==============================================
+``clk``          0.6896 ns     pixel path, estimator, blend, status
+``s_axil_aclk``  1.3792 ns     AXI4-Lite slave and the setting registers
+===============  ============  ==============================================
 
 Both clocks come from one PLL and arrive edge-aligned at the pins, every
 second ``clk`` edge with an ``s_axil_aclk`` edge. Paths between them are

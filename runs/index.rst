@@ -9,7 +9,7 @@ timer on estimated parasitics. Area is the standard-cell area without the
 
 From route-1 on, timing is the sign-off command's, on extracted wires with
 propagated clocks, and ``runs/signoff.csv`` holds the main figures of the
-last whole sign-off, written by the command itself (``--record``, run full-2).
+last whole sign-off, written by the command itself (``--record``, run full-3).
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +104,33 @@ last whole sign-off, written by the command itself (``--record``, run full-2).
      - n/a
      - 9,696
      - 64,855
+   * - :doc:`place-lanes4 <lanes4-1>`
+     - 59afe1a
+     - placement of the 4-lane netlist on the 8-lane outline
+     - -48
+     - -1.03
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,855
+   * - :doc:`route-2 <route-2>`
+     - dca0fe9
+     - GDS with the wide-M5 grid, whole sign-off (full-3, SIGNOFF PASS)
+     - +10.0 sign-off (SS)
+     - 0
+     - +5.8 sign-off (FF)
+     - 297 first global route
+     - 0
+     - 20,233 routed
+     - 87,921
+   * - :doc:`views-2 <views-2>`
+     - see record
+     - hand-off views of route-2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -168,16 +168,16 @@ band), and every macro and region was placed. Utilization over the L is
 54% after placement, against 62% at 8 lanes, so the own floorplan check,
 whose target is the 8-lane 62 +- 5%, was not run on it.
 
-==========================  ===================  ==================
-figure                      place-lanes4         place-4 (8 lanes)
-==========================  ===================  ==================
-netlist cells               64,855               87,957
-worst setup slack, placed   -48.0 ps             -39 ps
-total negative slack        -1.03 ns             -0.86 ns
-worst path                  ``m_axis_tdata[79]``  output stage
+==========================  ======================  ==================
+figure                      place-lanes4            place-4 (8 lanes)
+==========================  ======================  ==================
+netlist cells               64,855                  87,957
+worst setup slack, placed   -48.0 ps                -39 ps
+total negative slack        -1.03 ns                -0.86 ns
+worst path                  ``m_axis_tdata[79]``    output stage
                             from the output
                             stage's head
-==========================  ===================  ==================
+==========================  ======================  ==================
 
 As at 8 lanes the worst paths end at the output pins, and the next is a
 line-buffer slot enable into its macro (-13 ps). The 4-lane layout was not

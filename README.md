@@ -9,30 +9,30 @@ level, `dasyure_fpn`, on ASAP7 with M8, M9 and the vias above M7 removed, with
 about 88,000 standard cells and 36 `fakeram_256x128` macros on an L-shaped
 outline.
 
-![routed layout](runs/route-1/layout.png)
+![routed layout](runs/route-2/layout.png)
 
-**Status: not signed off.** The block runs from RTL to GDS on the derived
-technology, and the whole sign-off gives SIGNOFF OPEN with one open check,
-the static IR drop, which stands in `signoff/pending` (run full-2, record
-`runs/route-1.rst`). The RTL and the outline are frozen at this layout. The
-design is one flat level, so flat timing across a hierarchy does not apply.
-The figures below come from the runs named in the last column.
+**Status: signed off.** The block runs from RTL to GDS on the derived
+technology, and the whole sign-off gives SIGNOFF PASS with 28 checks passed
+and nothing pending (run full-3, record `runs/route-2.rst`, layout of commit
+dca0fe9). The RTL and the outline are frozen at this layout. The design is
+one flat level, so flat timing across a hierarchy does not apply. The
+figures below come from the runs named in the last column.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +11.5 ps (func, SS) | full-2 |
-| hold at SS and FF | slack >= 0 | +13.5 ps (func, FF) | full-2 |
+| setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +10.0 ps (func, SS) | full-3 |
+| hold at SS and FF | slack >= 0 | +5.8 ps (func, FF) | full-3 |
 | setup / hold uncertainty | 20 / 8 ps | in the SDCs | |
-| SLVT share of cells | <= 35% | 9.03% of 134,407 standard cells | route-1, `scripts/check_slvt.py` |
-| static IR drop per rail | <= 3% | VDD 4.34%, VSS 5.69% (missed, see below) | full-2 |
-| power grid share of M7 / M6 tracks | <= 25% / 20% | 24.8% / 19.1% | route-1, `scripts/grid_tracks.tcl` |
-| shapes on M8, M9, V7, V8 in the GDS | none | none | route-1, `scripts/check_gds_layers.py` |
-| correction latency | <= 6 cycles | 5 cycles | full-2 bench workload |
-| throughput | >= 11.6 Gpixel/s | 11.6 Gpixel/s | full-2 bench workload |
-| cells (planned about 80,000) | <= 160,000 | 87,921 synthesized | full-2 |
-| utilization over the L at the start | 62% | 62.0% synthesized; the placed design is held to 62 +- 5% | place-4, `scripts/check_floorplan.tcl` |
-| coverage of lines and branches | >= 90% | 100% and 100% | full-2 |
-| power at the workload (typical) | none | 361 mW, 290 mW of it charged to the SRAMs | full-2 |
+| SLVT share of cells | <= 35% | 9.83% of 131,857 standard cells | route-2, `scripts/check_slvt.py` |
+| static IR drop per rail | <= 3% | VDD 2.42%, VSS 2.49% | full-3 |
+| power grid share of M7 / M6 tracks | <= 25% / 20% | 24.8% / 18.8% | route-2, `scripts/grid_tracks.tcl` |
+| shapes on M8, M9, V7, V8 in the GDS | none | none | route-2, `scripts/check_gds_layers.py` |
+| correction latency | <= 6 cycles | 5 cycles | full-3 bench workload |
+| throughput | >= 11.6 Gpixel/s | 11.6 Gpixel/s | full-3 bench workload |
+| cells (planned about 80,000) | <= 160,000 | 87,921 synthesized | full-3 |
+| utilization over the L at the start | 62% | 62.0% synthesized; the placed design is held to 62 +- 5% (66.2% placed) | place-4, route-2, `scripts/check_floorplan.tcl` |
+| coverage of lines and branches | >= 90% | 100% and 100% | full-3 |
+| power at the workload (typical) | none | 360 mW, 290 mW of it charged to the SRAMs | full-3 |
 
 ## Layout of the repository
 
@@ -86,33 +86,31 @@ takes about an hour on eight cores.
 
 ## Open items
 
-Misses that sign-off knows of stand in `signoff/pending` with their figures.
-Beyond those:
+Nothing stands in `signoff/pending`. Beyond the sign-off:
 
-- The static IR drop misses 3% on both rails over the line-buffer tier. The
-  locked limits add 4 mW to each SRAM on top of the 4.1 mW of its timing
-  view, so sign-off charges 8.1 mW a macro, where the specification assumes
-  4 mW (2 mW for an offset macro). With the SRAMs at their timing view's
-  4.1 mW alone the drop is still 3.61% on VDD and 4.64% on VSS (run ir-spec
-  in `runs/route-1.rst`), so the grid misses as well, and it already takes
-  24.8% of the M7 tracks against 25%.
+- The locked limits add 4 mW to each SRAM on top of the 4.1 mW of its
+  timing view, so sign-off charges 8.1 mW a macro, where the specification
+  assumes 4 mW (2 mW for an offset macro). The grid meets 3% at that higher
+  charge (full-3), so the specification's case is covered, but the limit as
+  locked states more than the specification asks.
 - `LANES = 4` is built in the RTL and simulated (run lanes4-1 in
-  `runs/lanes4-1.rst`, review items R4 and S5), but it has no floorplan or
-  layout, so review item S4 is open. It synthesizes to 64,855 cells against
-  the planned 45,000. The sign-off command's mutants and coverage run at 8
-  lanes only, so `fpn_window_split` and the 4-lane generate blocks have no
-  mutant or coverage check.
-- Four mutants survive the bench (run full-2, 29 of 30 and 17 of 20
+  `runs/lanes4-1.rst`, review items R4 and S5), and its netlist was placed
+  on the 8-lane outline (run place-lanes4, review item S4, -48 ps at
+  placement). It was not routed or signed off. It synthesizes to 64,855
+  cells against the planned 45,000. The sign-off command's mutants and
+  coverage run at 8 lanes only, so `fpn_window_split` and the 4-lane
+  generate blocks have no mutant or coverage check.
+- Three mutants survive the bench (run full-3, 29 of 30 and 18 of 20
   caught). By reasoning, none changes what the specification defines at the
   pins: a bit of the offset word-0 clear is rewritten by every blend before
   it can reach a corrected sample, a wider read hit in the offset store only
-  reads macros whose data nothing uses, the gradient gate's clock enable
-  only saves power, and the statistics read block matters only in frames cut
-  short, which are never blended. None was proved equivalent, and none has
-  a test.
+  reads macros whose data nothing uses, and the gradient gate's clock
+  enable only saves power. None was proved equivalent, and none has a test.
 - The equivalence checker gives no answer (rather than a difference) on a
   gate changed inside a blend lane (`make equiv-case-deep`), a listed miss.
-- The layout carries about 37,000 hold buffers, most of them on the scan
-  paths, because the flow repairs hold with `scan_en` free.
+- The layout carries 34,372 hold buffers, most of them on the scan paths,
+  because the flow repairs hold with `scan_en` free (route-2).
 - The floorplan script's bad inputs take five minutes each and run in
   `make check-cases`, not in CI.
+- The grid trials in `scripts/grid_trial/` estimate the drop of other grids
+  on a routed layout. They chose the grid and are not a sign-off check.
