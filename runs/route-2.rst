@@ -133,6 +133,22 @@ V9), SLVT 9.83% of 131,857 standard cells, grid tracks M6 18.8% and M7
 24.8%, and the floorplan check on the placed design (utilization 66.2% over
 the L, target 62 +- 5%).
 
+From a clean checkout
+---------------------
+
+A clean clone of commit 71fd642 rebuilt the layout with ``make ci``, and
+its ``6_final.def`` and ``6_final.v`` are byte-identical to the ones full-3
+signed off (SHA-256 ``757911b549bf...`` and ``3ef2d3ce285b...``). ``make
+ci`` there ended with 17 passed, 0 failed in 65 minutes. ``make signoff`` in
+the same clone then ran all eight of its steps (technology, layout, placed
+DEF, own checks, four-state and scan shift simulations, the equivalence proof
+and the whole sign-off, run signoff-clean) and ended::
+
+  SIGNOFF PASS dasyure_fpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  8 passed, 0 failed
+
+with the same setup, hold, IR, power and mutant figures as full-3.
+
 What is open
 ------------
 

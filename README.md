@@ -14,7 +14,8 @@ outline.
 **Status: signed off.** The block runs from RTL to GDS on the derived
 technology, and the whole sign-off gives SIGNOFF PASS with 28 checks passed
 and nothing pending (run full-3, record `runs/route-2.rst`, layout of commit
-dca0fe9). The RTL and the outline are frozen at this layout. The design is
+dca0fe9). `make signoff` from a clean clone gives the same verdict and
+figures (run signoff-clean). The RTL and the outline are frozen at this layout. The design is
 one flat level, so flat timing across a hierarchy does not apply. The
 figures below come from the runs named in the last column.
 
