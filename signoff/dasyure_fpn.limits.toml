@@ -12,8 +12,10 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# IR assumption for every fakeram_256x128, line buffer and statistics at 4 mW;
-# the offset macros' 2 mW is charged at 4 because one master serves all 36
+# The sign-off command adds this to each macro's own simulated power, so every
+# fakeram_256x128 is charged at least the 4 mW that the specification assumes
+# for a line-buffer or statistics macro. The offset and variance macros' 2 mW is
+# charged the same way, because one master serves all 36.
 [power]
 macro_mw.fakeram_256x128 = 4.0
 
@@ -90,3 +92,9 @@ min = 11.6
 [[goal]]
 figure = "bench_latency_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: the L's bounding box of 438.048 x 273.78 um,
+# sized for 62% starting utilization over the L
+[[goal]]
+figure = "die_area_um2"
+max = 119930
