@@ -47,7 +47,7 @@ FLOW_MAKE = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) -f $(FLOW_HOME)/
             PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
             SYNTH_NETLIST_FILES=$(FLOW_RESULTS)/1_2_yosys.v DONT_USE_CELLS="$(FLOW_DONT_USE)" \
             SDC_FILE=$(FLOW_RESULTS)/1_2_yosys.sdc FLOW_SDC_FILE=$(FLOW_RESULTS)/1_2_yosys.sdc \
-            POST_DETAIL_ROUTE_TCL=$(abspath tools/route_eco.tcl) \
+            PLATFORM_TCL=$(abspath tools/repair_policy.tcl) POST_DETAIL_ROUTE_TCL=$(abspath tools/route_eco.tcl) \
             -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # The layout reads the functional constraints with the additions of
@@ -75,3 +75,17 @@ clean-layout:
 # written for OpenROAD, the pictures and the sign-off command.
 %.def: %.odb
 	DATABASE=$< DEF_OUT=$@ $(LAYPNR) -exit scripts/write_def.tcl > $@.log 2>&1
+
+# Hold slack by endpoint class and hold buffers by the pin they protect, on
+# the final layout (HOLD_STAGE=cts: on the placed design with the tree built
+# and no hold repair)
+HOLD_STAGE ?= final
+HOLD_DB    ?= $(FLOW_RESULTS)/$(if $(filter cts,$(HOLD_STAGE)),3_place,6_final).odb
+HOLD_OUT   ?= $(abspath build/hold/$(FLOW_VARIANT)_$(HOLD_STAGE))
+
+.PHONY: hold-report
+hold-report:
+	mkdir -p $(HOLD_OUT)
+	HOLD_STAGE=$(HOLD_STAGE) HOLD_DB=$(HOLD_DB) HOLD_OUT=$(HOLD_OUT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -threads 4 -exit scripts/hold_report.tcl > $(HOLD_OUT)/run.log 2>&1
+	python3 scripts/hold_classes.py $(HOLD_OUT) | tee $(HOLD_OUT)/summary.txt
