@@ -55,9 +55,14 @@ export POST_RESIZE_TCL       = $(DESIGN_DIR)/place_repair.tcl
 export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold margin in ps, at both corners, for every repair after the tree.
-# At 10 ps sign-off still found 1 ps hold misses at three SRAM data pins.
-export HOLD_SLACK_MARGIN      = 20
+# Hold margin in ps, at both corners, for every repair from the tree on.
+# The router's extraction reads hold up to 5 ps better than sign-off at
+# flop inputs (99th percentile, run route-2); SRAM inputs take more
+# uncertainty in the layout constraints. The routed repair reads the same
+# margin under its own name, since the flow clears the other stages'
+# variables.
+export HOLD_SLACK_MARGIN      = 5
+export ROUTE_HOLD_MARGIN      = $(HOLD_SLACK_MARGIN)
 
 # Routing
 # The repair after global routing keeps buffers, so that port buffers stay;

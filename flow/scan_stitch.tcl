@@ -6,44 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_chains {clk {0 1 2 3 4 5 6} s_axil_aclk {7}}
 set stripe_height [expr {round(5.0 * $dbu)}]
 
-proc scan_driver {net} {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# The port behind a clock pin, through buffers, inverters and clock gates
-proc scan_clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "INPUT" } {
-        return [$bterm getName]
-      }
-    }
-    set driver [scan_driver $net]
-    if { $driver == "NULL" } {
-      return ""
-    }
-    set inst [$driver getInst]
-    set next NULL
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-        set pin [[$iterm getMTerm] getName]
-        if { $pin == "CLK" || $pin == "A" } {
-          set next [$iterm getNet]
-        }
-      }
-    }
-    if { $next == "NULL" } {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
+source $::env(DESIGN_DIR)/scan_procs.tcl
 
 # Flops by clock
 set flops [dict create]

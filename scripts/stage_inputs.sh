@@ -8,9 +8,9 @@ mkdir -p "$results"
 
 stages=(2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final)
 declare -A inputs=(
-  [2_floorplan]="flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl constraints/func.sdc constraints/flow.sdc"
-  [3_place]="flow/regions.tcl flow/scan_stitch.tcl flow/place_repair.tcl"
-  [4_cts]="flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_buffers.tcl"
+  [2_floorplan]="flow/config.mk tools/flow.mk tools/repair_policy.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl constraints/func.sdc constraints/flow.sdc"
+  [3_place]="flow/regions.tcl flow/scan_procs.tcl flow/scan_stitch.tcl flow/place_repair.tcl"
+  [4_cts]="flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/port_buffers.tcl constraints/shift.sdc"
   [5_1_grt]="flow/grt_ports.tcl"
   [5_route]="tools/route_eco.tcl"
   [6_final]="flow/final_prepare.tcl"
