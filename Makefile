@@ -27,7 +27,7 @@ include tools/views.mk
 # Own checks on the layout and their bad inputs
 include scripts/checks.mk
 
-.PHONY: all tech lint bench early check-floorplan routed ci ci-cases signoff signoff-run fourstate-final scan-shift-final clean
+.PHONY: all tech lint bench early check-floorplan routed ci regression signoff signoff-run fourstate-final scan-shift-final clean
 
 all: layout
 
@@ -56,22 +56,21 @@ routed: layout
 	scripts/check_router_log.sh build/flow/logs/asap7/dasyure_fpn/base/5_2_route.log signoff/pending
 	signoff run $(CONFIG) --only $(ROUTED_CHECKS) --out build/signoff/routed -j $(NUM_CORES)
 
-# Every step runs, so that one failure does not hide the next.
-# The floorplan script's bad inputs take five minutes each and stay out of
-# CI; make check-cases runs them all.
-CI_CASES = $(CASES_TECH) $(CASES_GDS) $(CASES_SLVT) $(CASES_GRID) $(CASES_VIEWS)
-CI_STEPS = tech bench bench-lanes4 bench-lanes8 bench-lanes4-cases layout early check-floorplan routed \
-           own-checks views fourstate-final scan-shift-final equiv-final ci-cases sim-cases equiv-case
-
-ci-cases:
-	$(MAKE) --no-print-directory check-cases CHECK_CASES="$(CI_CASES)"
-
+# CI: the testbench lane and the layout lane side by side (scripts/ci.sh)
 ci:
+	scripts/ci.sh
+
+# Tests beyond CI: the 4-lane build, the bad inputs of the own checks, the
+# simulations and the equivalence check. Every step runs, so that one
+# failure does not hide the next.
+REGRESSION_STEPS = bench-lanes4 bench-lanes8 bench-lanes4-cases check-cases sim-cases equiv-case
+
+regression:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(REGRESSION_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI PASS $$step"; \
-	  else failed=$$((failed + 1)); echo "CI FAIL $$step"; fi; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "REGRESSION PASS $$step"; \
+	  else failed=$$((failed + 1)); echo "REGRESSION FAIL $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -85,7 +84,7 @@ scan-shift-final: layout
 
 # The whole sign-off: the layout from scratch, the project's own checks and
 # the sign-off command. Every step runs; the command runs last.
-SIGNOFF_STEPS = tech layout $(PLACED_DEF) own-checks fourstate-final scan-shift-final equiv-final signoff-run
+SIGNOFF_STEPS = tech layout $(PLACED_DEF) own-checks fourstate-final scan-shift-final equiv-final views signoff-run
 
 signoff-run:
 	signoff run $(CONFIG) -j $(NUM_CORES)
