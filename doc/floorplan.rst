@@ -248,6 +248,45 @@ chains    clock            ports
 
 The repair after placement builds the ``scan_en`` buffer tree.
 
+Once the clock tree is built, ``flow/scan_restitch.tcl`` stitches the chains
+again. Each chain keeps its ports, its clock and its last flop, and the flops
+ahead of that are taken leaf by leaf: the leaves of the tree in serpentine
+order over 20 um stripes, the flops of a leaf over 5 um stripes. A scan hop
+is a single short wire, so a hop between two leaves fails hold on the skew
+between them. At the fast corner with no hold repair, 3,054 of the 30,253
+scan hops had under 5 ps of hold slack in the placement order, and 126 in
+leaf order (``make hold-report HOLD_STAGE=cts`` on the route-2 placement,
+the second time with ``HOLD_HOOK=flow/scan_restitch.tcl``).
+
+Hold
+----
+
+Every repair from the clock tree on aims at 5 ps of hold slack
+(``HOLD_SLACK_MARGIN``), and pads only the ends that miss it. The margin is
+the difference between the flow's routed hold slack and sign-off's, taken end
+by end on the route-2 layout against run full-3 (ends with under 40 ps at
+the fast corner):
+
+===================  =======  ===========  ===============  ==========
+path                 ends     median (ps)  99th pct. (ps)   worst (ps)
+===================  =======  ===========  ===============  ==========
+into a flop or port  47,593   0.6          5.3              15.9
+into an SRAM         1,936    3.0          13.9             16.6
+===================  =======  ===========  ===============  ==========
+
+A positive figure means the flow reads more slack than sign-off. The SRAM
+data inputs would take the flops' margin almost three times over, so the
+layout constraints (``constraints/flow.sdc``) give the 36 SRAM clock pins a
+hold uncertainty of 17 ps in place of the clock's 8, and the margin stays at
+5 ps for every other end. Sign-off's own constraints keep 8 ps.
+
+The scan flop's library puts no condition on its setup and hold arcs, so
+both modes time the scan input and the data input of every flop alike. The
+hold repair after the tree runs twice: in the functional mode with
+``scan_en`` held low, and in the shift mode, which finds nothing more (run
+hold-4). Elsewhere ``scan_en`` is timed from its port, so that the repairs
+keep its buffer tree within the slew limit.
+
 Checks
 ------
 

@@ -5,9 +5,11 @@
 #
 # HOLD_STAGE=cts builds the clock tree on a placed database first, as the
 # flow does, and repairs nothing, so that the slacks are those of the
-# design before any hold repair. A routed database is extracted; a placed
-# one takes placement estimates. Timing is read at the fast corner in the
-# functional mode, with no margin beyond the constraints' own.
+# design before any hold repair, and HOLD_HOOK names a script that runs on
+# the tree before timing (the stitch after the tree). A routed database is
+# extracted; a placed one takes placement estimates. Timing is read at the
+# fast corner in the functional mode, with no margin beyond the
+# constraints' own.
 
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
