@@ -19,7 +19,7 @@ comma := ,
 .PHONY: own-checks check-cases gds-cases
 
 # final layout
-OWN_CHECKS = own-gds-layers own-slvt own-floorplan own-grid-tracks
+OWN_CHECKS = own-gds-layers own-slvt own-floorplan own-grid-tracks own-clock-slew
 
 .PHONY: $(OWN_CHECKS)
 own-gds-layers:
@@ -34,6 +34,27 @@ own-floorplan:
 
 own-grid-tracks:
 	DESIGN_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) scripts/grid_tracks.tcl
+
+# Clock-path slew, one session for each corner and mode, three at a time.
+# A session passes only with its closing line, so a crash cannot pass.
+CLOCK_SLEW_CORNERS = SS TT FF
+CLOCK_SLEW_MODES   = func shift
+CLOCK_SLEW_JOBS   ?= 3
+CLOCK_SLEW_WORK    = $(CHECKS_WORK)/clock_slew
+CLOCK_SLEW_RUNS    = $(foreach corner,$(CLOCK_SLEW_CORNERS),$(foreach mode,$(CLOCK_SLEW_MODES),clock-slew-$(corner)-$(mode)))
+CLOCK_SLEW_CHECK   = $(OPENROAD_CHECK) -threads 1 scripts/check_clock_slew.tcl
+
+.PHONY: $(CLOCK_SLEW_RUNS)
+own-clock-slew:
+	@$(MAKE) -f $(CHECKS_MAKEFILE) --no-print-directory -k -j $(CLOCK_SLEW_JOBS) $(CLOCK_SLEW_RUNS)
+
+$(CLOCK_SLEW_RUNS): clock-slew-%:
+	@mkdir -p $(CLOCK_SLEW_WORK)
+	@DESIGN_DEF=$(FINAL_DEF) CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) \
+	  SPEF_OUT=$(CLOCK_SLEW_WORK)/$*.spef $(CLOCK_SLEW_CHECK) > $(CLOCK_SLEW_WORK)/$*.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|Case)' $(CLOCK_SLEW_WORK)/$*.log; \
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(CLOCK_SLEW_WORK)/$*.log && [ $$status -eq 0 ] || \
+	  { echo "clock slew $*: exit $$status, see $(CLOCK_SLEW_WORK)/$*.log"; exit 1; }
 
 # Every check runs, so that one failure does not hide the next.
 own-checks:
@@ -72,9 +93,14 @@ CASES_VIEWS = case-views-small case-views-obs-m8 case-views-obs-notch case-views
 # Each floorplan case reads the placed DEF again, about five minutes apiece.
 CASES_FLOORPLAN = case-floorplan-clean case-floorplan-cell-in-notch case-floorplan-wire-in-notch \
                   case-floorplan-macro-flipped case-floorplan-pin-moved case-floorplan-chain-broken
-CHECK_CASES ?= $(CASES_TECH) $(CASES_GDS) $(CASES_SLVT) $(CASES_GRID) $(CASES_VIEWS) $(CASES_FLOORPLAN)
+# The clock-slew cases read the routed DEF, one to three minutes apiece.
+CASES_CLOCK_SLEW = case-clock-slew-clean case-clock-slew-over case-clock-slew-ports-open case-clock-slew-bare-spef \
+                   case-clock-slew-no-liberty case-clock-slew-missing
+CHECK_CASES ?= $(CASES_TECH) $(CASES_GDS) $(CASES_SLVT) $(CASES_GRID) $(CASES_VIEWS) $(CASES_FLOORPLAN) \
+               $(CASES_CLOCK_SLEW)
 
-.PHONY: $(CASES_TECH) $(CASES_GDS) $(CASES_SLVT) $(CASES_GRID) $(CASES_VIEWS) $(CASES_FLOORPLAN) views-cases
+.PHONY: $(CASES_TECH) $(CASES_GDS) $(CASES_SLVT) $(CASES_GRID) $(CASES_VIEWS) $(CASES_FLOORPLAN) $(CASES_CLOCK_SLEW) \
+        views-cases
 
 KIT_LEF = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 DERIVED_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -216,6 +242,38 @@ case-floorplan-pin-moved:
 
 case-floorplan-chain-broken:
 	$(call expect,1,^FAIL scan:, CHECK_CASE=tests/cases/floorplan_chain_broken.tcl $(FLOORPLAN_CHECK))
+
+CLOCK_SLEW_CASE = DESIGN_DEF=$(FINAL_DEF) CORNER=SS MODE=func SPEF_OUT=$(CHECKS_WORK)/cases/$@.spef $(CLOCK_SLEW_CHECK)
+
+case-clock-slew-clean:
+	$(call expect,0,^3 passed$(comma) 0 failed, $(CLOCK_SLEW_CASE))
+
+case-clock-slew-over:
+	$(call expect,1,^FAIL clk SS func: [0-9]+ pins over 70 ps: , \
+	  CHECK_CASE=tests/cases/clock_slew_weak_leaf.tcl $(CLOCK_SLEW_CASE))
+
+case-clock-slew-ports-open:
+	$(call expect,1,^FAIL run: no pin of the design is on a clock network, \
+	  CHECK_CASE=tests/cases/clock_slew_ports_open.tcl $(CLOCK_SLEW_CASE))
+
+case-clock-slew-bare-spef:
+	$(call expect,1,^FAIL run: [0-9]+ clock nets have no parasitics, SPEF=tests/cases/clock_slew_bare.spef $(CLOCK_SLEW_CASE))
+
+# A copy of the platform's Liberty folder without the SLVT buffers at TT
+CLOCK_SLEW_NO_LIBERTY = $(CHECKS_WORK)/platform_no_liberty
+
+case-clock-slew-no-liberty:
+	@rm -rf $(CLOCK_SLEW_NO_LIBERTY) && mkdir -p $(CLOCK_SLEW_NO_LIBERTY)/lib/NLDM
+	@for file in $(PLATFORM_DIR)/lib/NLDM/*; do \
+	  case $$file in *INVBUF_SLVT_TT*) ;; *) ln -s $$file $(CLOCK_SLEW_NO_LIBERTY)/lib/NLDM/ ;; esac; \
+	done
+	$(call expect,1,^FAIL run: Liberty at TT is missing .*INVBUF SLVT, \
+	  DESIGN_DEF=$(FINAL_DEF) CORNER=TT MODE=func PLATFORM_DIR=$(CLOCK_SLEW_NO_LIBERTY) \
+	  openroad -no_init -exit -threads 1 scripts/check_clock_slew.tcl)
+
+case-clock-slew-missing:
+	$(call expect,1,^FAIL run: the design could not be read, \
+	  DESIGN_DEF=tests/cases/clock_slew_missing.def CORNER=SS MODE=func $(CLOCK_SLEW_CHECK))
 
 check-cases:
 	@passed=0; failed=0; \
