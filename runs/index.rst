@@ -134,3 +134,13 @@ last whole sign-off, written by the command itself (``--record``, run full-3).
      - n/a
      - n/a
      - n/a
+   * - :doc:`clock-slew-1 <clock-slew-1>`
+     - 4728ecb
+     - clock-path slew of route-2 at SS, TT and FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -65,7 +65,7 @@ is a tool the project needs and does not carry.
     make bench-lanes4  # the testbench on the 4-lane RTL (bench-lanes8, bench-lanes4-cases)
     make early         # constraints and taps on the placed design
     make routed        # router log and the routed checks of the sign-off command
-    make own-checks    # GDS layers, SLVT share, floorplan and grid track share
+    make own-checks    # GDS layers, SLVT share, floorplan, grid track share and clock-path slew
     make views         # hand-off views in build/views (GDS, LEF, Liberty, netlists, SPEF, SDC), then their check
     make check-cases   # every own check on its bad inputs
     make signoff       # everything from scratch, then the whole sign-off
@@ -111,7 +111,11 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   gate changed inside a blend lane (`make equiv-case-deep`), a listed miss.
 - The layout carries 34,372 hold buffers, most of them on the scan paths,
   because the flow repairs hold with `scan_en` free (route-2).
-- The floorplan script's bad inputs take five minutes each and run in
-  `make check-cases`, not in CI.
+- The floorplan script's bad inputs take five minutes each, and the clock
+  slew check's up to three, so they run in `make check-cases`, not in CI.
+- `make own-clock-slew` holds every clock pin to the clock-tree stage's
+  70 ps at SS, TT and FF. On OpenRCX parasitics the worst pin has 0.02 ps
+  left at SS, and on the router's own SPEF two leaf buffer inputs are
+  0.85 ps over (run clock-slew-1).
 - The grid trials in `scripts/grid_trial/` estimate the drop of other grids
   on a routed layout. They chose the grid and are not a sign-off check.
