@@ -5,9 +5,13 @@
 set_wire_rc -clock -layer M5
 
 # Clock slew
-# Sign-off holds clock pins to 60 ps at the typical corner; the tree is built
-# at the slow corner, where edges are about a fifth slower.
-set_max_transition -clock_path 70 [all_clocks]
+# Sign-off holds clock pins to 60 ps at the typical corner, and the flow
+# holds every clock path to 70 ps at the slow corner, where edges are about
+# a fifth slower. The tree is built for 0.85 of that limit, because routing
+# took the tree's inner nets up to 15% over their placement estimate (71.3
+# against 62.4 ps, run hold-4); flow/cts_repair.tcl sets the limit back.
+set ::clock_slew_limit 70
+set_max_transition -clock_path [expr {0.85 * $::clock_slew_limit}] [all_clocks]
 
 # Placement regions
 # The regions only steer global placement. Clock and repair buffers join no

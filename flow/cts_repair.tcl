@@ -6,6 +6,7 @@
 # so that this repair is the first to see those budgets.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+set_max_transition -clock_path $::clock_slew_limit [all_clocks]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -65,12 +65,12 @@ if { [catch {
   set stream [open $limit_file]
   set text [read $stream]
   close $stream
-  set limits [regexp -all -inline -line {^\s*set_max_transition\s+-clock_path\s+(\S+)\s+\[all_clocks\]} $text]
+  set limits [regexp -all -inline -line {^\s*set\s+::clock_slew_limit\s+(\S+)\s*$} $text]
 } message] } {
   give_up "the clock-path limit could not be read: $message"
 }
 if { [llength $limits] != 2 || ![string is double -strict [lindex $limits 1]] } {
-  give_up "[file tail $limit_file] does not set one clock-path max transition on all clocks"
+  give_up "[file tail $limit_file] does not set one clock-path limit (clock_slew_limit)"
 }
 set limit [lindex $limits 1]
 

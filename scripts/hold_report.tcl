@@ -30,11 +30,17 @@ foreach vt {LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_db $::env(HOLD_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The port delays count from the clock's mean arrival at the registers, so
+# a routed design's wires are read before the constraints.
 if { $stage ne "cts" } {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out_dir/extracted.spef
+  read_spef $out_dir/extracted.spef
   set ::clock_tree_built 1
 }
 read_sdc $project_dir/constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Clock tree as the flow builds it
 if { $stage eq "cts" } {
@@ -50,10 +56,6 @@ if { $stage eq "cts" } {
 set_propagated_clock [all_clocks]
 if { $stage eq "cts" } {
   estimate_parasitics -placement
-} else {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $out_dir/extracted.spef
-  read_spef $out_dir/extracted.spef
 }
 
 # Every endpoint's hold slack, one line each
