@@ -86,8 +86,9 @@ scan-shift-final: layout
 # the sign-off command. Every step runs; the command runs last.
 SIGNOFF_STEPS = tech layout $(PLACED_DEF) own-checks fourstate-final scan-shift-final equiv-final views signoff-run
 
+# The command writes the run's figures to runs/signoff.csv.
 signoff-run:
-	signoff run $(CONFIG) -j $(NUM_CORES)
+	signoff run $(CONFIG) -j $(NUM_CORES) --record
 
 signoff:
 	@passed=0; failed=0; \
