@@ -11,8 +11,8 @@ interface description, and the floorplan notes derive the outline and the
 grid.
 
 The block is signed off. The whole sign-off of the last layout gives
-SIGNOFF PASS (run full-3). The layout figures below are those of the route-2
-layout, and the figures of the views those of run views-2, which wrote them
+SIGNOFF PASS (run full-4). The layout figures below are those of the route-3
+layout, and the figures of the views those of run views-3, which wrote them
 from that layout.
 
 Outline and layers
@@ -67,18 +67,18 @@ Paths between the two domains are ordinary synchronous paths, with no
 exception and no synchronizer, so a phase offset between the clocks at the
 pins eats into those paths. Inside the block the register clock's root takes
 delay cells until its mean arrival at the registers is within 5 ps of the
-core clock's at SS (run route-2).
+core clock's at SS (run route-3).
 
 The block's clock trees add the insertion delays below, from the pin to the
-registers, for a rising edge at the pin with no transition time (views-2).
+registers, for a rising edge at the pin with no transition time (views-3).
 They are in the timing models as the clock pins' ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
 
 ==================  =====================  =====================
 clock               SS, min to max (ps)    FF, min to max (ps)
 ==================  =====================  =====================
-``clk``             297.3 to 351.7         178.9 to 219.9
-``s_axil_aclk``     327.4 to 344.3         195.9 to 208.3
+``clk``             265.9 to 368.5         158.6 to 232.4
+``s_axil_aclk``     328.8 to 348.9         204.1 to 217.1
 ==================  =====================  =====================
 
 Resets
@@ -129,32 +129,32 @@ clock uncertainty is 20 ps for setup and 8 ps for hold in both modes.
 The timing models state what the block itself needs at its pins. Setup and
 hold count from the clock edge at the pin, so the insertion delay shows in
 them. A negative setup lets data arrive after the edge. The figures are the
-first entries of the tables, at the smallest transition and load (views-2,
+first entries of the tables, at the smallest transition and load (views-3,
 mode ``func``).
 
 =============================  ======================  ======================
 inputs                         SS setup / hold (ps)    FF setup / hold (ps)
 =============================  ======================  ======================
-``s_axis_*``                   -27.2 / 283.1           -24.1 / 174.8
-``m_axis_tready``              -53.7 / 238.6           -43.4 / 152.0
-``rst_n``                      -176.4 / 264.8          -111.7 / 163.3
-``s_axil_*``                   66.4 / 300.1            32.8 / 178.0
-``scan_in[6:0]``               -107.9 / 292.2          -79.5 / 173.8
-``scan_in[7]``                 -168.6 / 257.6          -111.9 / 161.6
+``s_axis_*``                   -13.2 / 308.2           -18.2 / 186.7
+``m_axis_tready``              -55.6 / 248.1           -47.0 / 161.3
+``rst_n``                      -164.3 / 263.2          -104.7 / 161.4
+``s_axil_*``                   59.3 / 292.4            25.8 / 187.3
+``scan_in[6:0]``               -140.9 / 294.2          -82.5 / 180.0
+``scan_in[7]``                 -154.1 / 239.6          -113.4 / 164.8
 =============================  ======================  ======================
 
 =============================  ============================  ============================
 outputs                        SS clock to output (ps)       FF clock to output (ps)
 =============================  ============================  ============================
-``s_axis_tready``              513.2 to 545.9                294.1 to 305.7
-``m_axis_*``                   433.6 to 522.9                259.6 to 304.5
-``s_axil_*``                   440.7 to 753.0                256.9 to 376.3
-``scan_out[6:0]``              434.2 to 469.6                253.5 to 278.3
-``scan_out[7]``                444.2 to 458.4                261.5 to 269.1
+``s_axis_tready``              523.9 to 548.0                299.0 to 311.6
+``m_axis_*``                   442.6 to 531.1                268.1 to 311.7
+``s_axil_*``                   444.6 to 799.4                270.4 to 416.9
+``scan_out[6:0]``              443.1 to 489.0                258.3 to 289.9
+``scan_out[7]``                444.4 to 460.4                272.3 to 281.4
 =============================  ============================  ============================
 
-For example, the slowest register output at SS leaves the pin 753.0 ps after
-the ``s_axil_aclk`` edge at the pin, which leaves the top 626 ps of the
+For example, the slowest register output at SS leaves the pin 799.4 ps after
+the ``s_axil_aclk`` edge at the pin, which leaves the top 580 ps of the
 1,379.2 ps cycle.
 
 The two byte-address bits ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``
@@ -167,7 +167,8 @@ Scan
 Full scan uses eight chains of SDFH flops. Chains 0 to 6 run on ``clk`` from
 ``scan_in[0:6]`` to ``scan_out[0:6]`` with 4,288 or 4,289 flops each, and
 chain 7 runs on ``s_axil_aclk`` from ``scan_in[7]`` to ``scan_out[7]`` with
-233 flops (route-2). No chain crosses clocks. The chains invert, because SDFH
+233 flops (route-3). Within a chain the flops follow the leaves of the clock
+tree, so that most scan hops stay on one leaf. No chain crosses clocks. The chains invert, because SDFH
 has only QN.
 
 ``scan_en`` is 0 in mode ``func`` and 1 in mode ``shift``, where both clocks
@@ -194,9 +195,9 @@ other shape.
 figure                                 value                   source
 =====================================  ======================  ===============
 VDD at SS / TT / FF                    0.63 / 0.70 / 0.77 V    kit's Liberty
-power at the bench workload, typical   360 mW, 290 mW of it    run full-3
+power at the bench workload, typical   357 mW, 290 mW of it    run full-4
                                        in the 36 SRAMs
-static IR drop, VDD / VSS              2.42% / 2.49%, limit    run full-3
+static IR drop, VDD / VSS              2.19% / 2.32%, limit    run full-4
                                        3%
 =====================================  ======================  ===============
 
@@ -236,9 +237,9 @@ arcs. Things to know when using them:
 - The models carry no on-chip-variation derate. Sign-off derates the block
   by 5%, and the SRAMs by 10%, so the top should derate the block's cell as
   it does its own paths.
-- The shift models hold the same arcs as the functional ones. At SS they
-  differ only in the clocks' pulse-width and period checks, and at FF by at
-  most 0.17 ps (views-2), so holding ``scan_en`` at 0 or 1 removes no arc.
+- The shift models hold the same arcs as the functional ones. Apart from
+  the clocks' pulse-width and period checks they differ by at most 0.27 ps
+  (views-3), so holding ``scan_en`` at 0 or 1 removes no arc.
 - The kit has one set of extraction rules, so the SS and FF parasitics hold
   the same resistance and capacitance. A file is written for each corner so
   that the top can read each corner's own.
@@ -262,9 +263,9 @@ Open items
 These are the open items of the block as the README lists them, and the
 limits of the views.
 
-- The block's drop is 2.42% and 2.49% of the 3% limit. In a hierarchy the
+- The block's drop is 2.19% and 2.32% of the 3% limit. In a hierarchy the
   limit is shared between the levels, so the chip's grid above the bumps
-  has about 0.5 points left (full-3).
+  has about 0.7 points left (full-4).
 - ``LANES = 4`` is built in the RTL and simulated, and placed on the 8-lane
   outline, but it was not routed or signed off. The views are of the 8-lane
   block.
@@ -273,7 +274,8 @@ limits of the views.
   has a test.
 - The equivalence checker gives no answer on a gate changed inside a blend
   lane, a listed miss.
-- The layout carries 34,372 hold buffers, most of them on the scan paths,
-  because the flow repairs hold with ``scan_en`` free (route-2).
+- Hold at the block's sign-off has 1.4 ps left at the fast corner
+  (full-4). The flow keeps 5 ps of hold margin against its own extraction,
+  which covers its difference from sign-off at 99% of the ends.
 - ``make views`` writes the views from whatever layout the build holds, so
   they must be written again after any change to the layout.

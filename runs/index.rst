@@ -144,3 +144,53 @@ last whole sign-off, written by the command itself (``--record``, run full-3).
      - n/a
      - n/a
      - n/a
+   * - :doc:`hold-1 <route-3>`
+     - see record
+     - global route failed after the repair (GRT-0232)
+     - n/a
+     - n/a
+     - n/a
+     - failed
+     - n/a
+     - n/a
+     - 87,921
+   * - :doc:`hold-2 <route-3>`
+     - see record
+     - global route failed after the repair (GRT-0232)
+     - n/a
+     - n/a
+     - n/a
+     - failed
+     - n/a
+     - n/a
+     - 87,921
+   * - :doc:`hold-3 <route-3>`
+     - see record
+     - GDS; sign-off slack passed, electrical failed (27 enable pins over slew)
+     - +13.3 sign-off (SS)
+     - 0
+     - +0.4 sign-off (FF)
+     - 194 first global route
+     - 0
+     - n/a
+     - 87,921
+   * - :doc:`hold-4 <route-3>`
+     - see record
+     - GDS; sign-off slack, electrical and clocks passed, own clock slew failed (71.3 ps)
+     - +14.5 sign-off (SS)
+     - 0
+     - +1.5 sign-off (FF)
+     - 211 first global route
+     - 0
+     - n/a
+     - 87,921
+   * - :doc:`route-3 <route-3>`
+     - 910ac8d
+     - GDS, hold repair at its cause, whole sign-off (full-4, SIGNOFF PASS)
+     - +9.1 sign-off (SS)
+     - 0
+     - +1.4 sign-off (FF)
+     - 263 first global route
+     - 0
+     - 17,788 routed
+     - 87,921

@@ -9,31 +9,33 @@ level, `dasyure_fpn`, on ASAP7 with M8, M9 and the vias above M7 removed, with
 about 88,000 standard cells and 36 `fakeram_256x128` macros on an L-shaped
 outline.
 
-![routed layout](runs/route-2/layout.png)
+![routed layout](runs/route-3/layout.png)
 
 **Status: signed off.** The block runs from RTL to GDS on the derived
-technology, and the whole sign-off gives SIGNOFF PASS with 28 checks passed
-and nothing pending (run full-3, record `runs/route-2.rst`, layout of commit
-dca0fe9). `make signoff` from a clean clone gives the same verdict and
-figures (run signoff-clean). The RTL and the outline are frozen at this layout. The design is
-one flat level, so flat timing across a hierarchy does not apply. The
-figures below come from the runs named in the last column.
+technology, and `make signoff` from a clean clone gives SIGNOFF PASS with
+all its steps passing and nothing pending (run full-4 at commit 910ac8d,
+record `runs/route-3.rst`). The RTL and the outline are frozen, and the
+outline is a goal of the locked limits. The design is one flat level, so
+flat timing across a hierarchy does not apply. The figures below come from
+the runs named in the last column.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +10.0 ps (func, SS) | full-3 |
-| hold at SS and FF | slack >= 0 | +5.8 ps (func, FF) | full-3 |
+| setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +9.1 ps (func, SS) | full-4 |
+| hold at SS and FF | slack >= 0 | +1.4 ps (func, FF) | full-4 |
 | setup / hold uncertainty | 20 / 8 ps | in the SDCs | |
-| SLVT share of cells | <= 35% | 9.83% of 131,857 standard cells | route-2, `scripts/check_slvt.py` |
-| static IR drop per rail | <= 3% | VDD 2.42%, VSS 2.49% | full-3 |
-| power grid share of M7 / M6 tracks | <= 25% / 20% | 24.8% / 18.8% | route-2, `scripts/grid_tracks.tcl` |
-| shapes on M8, M9, V7, V8 in the GDS | none | none | route-2, `scripts/check_gds_layers.py` |
-| correction latency | <= 6 cycles | 5 cycles | full-3 bench workload |
-| throughput | >= 11.6 Gpixel/s | 11.6 Gpixel/s | full-3 bench workload |
-| cells (planned about 80,000) | <= 160,000 | 87,921 synthesized | full-3 |
-| utilization over the L at the start | 62% | 62.0% synthesized; the placed design is held to 62 +- 5% (66.2% placed) | place-4, route-2, `scripts/check_floorplan.tcl` |
-| coverage of lines and branches | >= 90% | 100% and 100% | full-3 |
-| power at the workload (typical) | none | 360 mW, 290 mW of it charged to the SRAMs | full-3 |
+| SLVT share of cells | <= 35% | 12.17% of 100,825 standard cells | route-3, `scripts/check_slvt.py` |
+| static IR drop per rail | <= 3% | VDD 2.19%, VSS 2.32% | full-4 |
+| power grid share of M7 / M6 tracks | <= 25% / 20% | 24.8% / 18.8% | route-3, `scripts/grid_tracks.tcl` |
+| shapes on M8, M9, V7, V8 in the GDS | none | none | route-3, `scripts/check_gds_layers.py` |
+| clock-path slew, every tree pin | <= 70 ps | 67.3 ps at SS | route-3, `scripts/check_clock_slew.tcl` |
+| outline (bounding box of the L) | <= 119,930 um2 | 119,929 um2 | full-4 |
+| correction latency | <= 6 cycles | 5 cycles | full-4 bench workload |
+| throughput | >= 11.6 Gpixel/s | 11.6 Gpixel/s | full-4 bench workload |
+| cells (planned about 80,000) | <= 160,000 | 87,921 synthesized | full-4 |
+| utilization over the L at the start | 62% | 62.0% synthesized; the placed design is held to 62 +- 5% (66.2% placed) | place-4, route-3, `scripts/check_floorplan.tcl` |
+| coverage of lines and branches | >= 90% | 100% and 100% | full-4 |
+| power at the workload (typical) | none | 357 mW, 290 mW of it charged to the SRAMs | full-4 |
 
 ## Layout of the repository
 
@@ -60,40 +62,52 @@ is a tool the project needs and does not carry.
     make tech          # derive the technology without M8, M9 and their vias
     make synth         # synthesis at the slow corner
     make place         # floorplan, macros, pins, grid, scan swap, placement
-    make layout        # clock trees, routing, routed repair, GDS
+    make layout        # clock trees, scan chains in leaf order, routing, routed repair, GDS
     make bench         # lock, design rules, testbench, mutants and coverage
-    make bench-lanes4  # the testbench on the 4-lane RTL (bench-lanes8, bench-lanes4-cases)
     make early         # constraints and taps on the placed design
     make routed        # router log and the routed checks of the sign-off command
     make own-checks    # GDS layers, SLVT share, floorplan, grid track share and clock-path slew
+    make hold-report   # hold slack by endpoint class, hold buffers by the pin they protect
     make views         # hand-off views in build/views (GDS, LEF, Liberty, netlists, SPEF, SDC), then their check
-    make check-cases   # every own check on its bad inputs
+    make regression    # 4-lane benches, bad inputs of the own checks, netlist simulation and equivalence cases
     make signoff       # everything from scratch, then the whole sign-off
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs the lock comparison, the testbench, mutants and coverage through the
-sign-off command, the testbench on the 4-lane RTL and on its two bad inputs,
-the flow at full size to GDS, the early sign-off on the
-placed design, the floorplan check, the routed checks (unconstrained
-endpoints, constraints that match nothing, macros, supplies, opens, router
-DRC and slack, each failing unless `signoff/pending` lists it), the own
-checks, the hand-off views and their check, the four-state and scan shift
-simulations and the equivalence proof on the final netlist, and the bad
-inputs of the own checks, and ends with a line `N passed, N failed`. It
-takes about an hour on eight cores.
+CI runs two lanes side by side (`scripts/ci.sh`), with pinned thread
+counts. One runs the lock comparison, the design rules, the testbench,
+mutants and coverage through the sign-off command on six threads. The other
+derives the technology, synthesizes and lays the block out at full size to
+GDS on eight threads, then runs side by side the early sign-off on the
+placed design, the floorplan and scan check, the routed checks
+(unconstrained endpoints, constraints that match nothing, macros, supplies,
+opens, router DRC and slack, each failing unless `signoff/pending` lists
+it) and the equivalence proof on the final netlist. Each step's output is
+in `build/ci/`, and the run ends with a line `N passed, N failed`.
+
+The other steps run outside CI:
+
+| step | where it runs |
+|---|---|
+| own checks on the final layout (GDS layers, SLVT share, grid tracks, clock-path slew) | `make signoff`, `make own-checks` |
+| four-state and scan shift simulations of the final netlist | `make signoff` |
+| hand-off views and their check | `make signoff`, `make views` |
+| testbench on the 4-lane RTL and its two bad inputs | `make regression` |
+| bad inputs of the own checks | `make regression`, `make check-cases` |
+| netlist simulation cases and the equivalence case | `make regression` |
 
 ## Open items
 
 Nothing stands in `signoff/pending`. Beyond the sign-off:
 
-- The locked limits add 4 mW to each SRAM on top of the 4.1 mW of its
-  timing view, so sign-off charges 8.1 mW a macro, where the specification
-  assumes 4 mW (2 mW for an offset macro). The grid meets 3% at that higher
-  charge (full-3), so the specification's case is covered, but the limit as
-  locked states more than the specification asks.
+- The sign-off command adds the locked 4 mW to each SRAM's own simulated
+  power, so every macro is charged at least the 4 mW that the
+  specification assumes for a line-buffer or statistics macro, and the
+  offset and variance macros more than their 2 mW, because one master
+  serves all 36. That is a bound above the specification's assumption, and
+  the grid meets 3% under it (full-4).
 - `LANES = 4` is built in the RTL and simulated (run lanes4-1 in
   `runs/lanes4-1.rst`, review items R4 and S5), and its netlist was placed
   on the 8-lane outline (run place-lanes4, review item S4, -48 ps at
@@ -101,7 +115,7 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   cells against the planned 45,000. The sign-off command's mutants and
   coverage run at 8 lanes only, so `fpn_window_split` and the 4-lane
   generate blocks have no mutant or coverage check.
-- Three mutants survive the bench (run full-3, 29 of 30 and 18 of 20
+- Three mutants survive the bench (run full-4, 29 of 30 and 18 of 20
   caught). By reasoning, none changes what the specification defines at the
   pins: a bit of the offset word-0 clear is rewritten by every blend before
   it can reach a corrected sample, a wider read hit in the offset store only
@@ -109,13 +123,10 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   enable only saves power. None was proved equivalent, and none has a test.
 - The equivalence checker gives no answer (rather than a difference) on a
   gate changed inside a blend lane (`make equiv-case-deep`), a listed miss.
-- The layout carries 34,372 hold buffers, most of them on the scan paths,
-  because the flow repairs hold with `scan_en` free (route-2).
+- Hold at sign-off has 1.4 ps left at the fast corner (full-4, route-2 had
+  5.8 ps). The flow's 5 ps margin covers its difference from sign-off at
+  99% of the ends (`runs/route-3.rst`), not at every end.
 - The floorplan script's bad inputs take five minutes each, and the clock
-  slew check's up to three, so they run in `make check-cases`, not in CI.
-- `make own-clock-slew` holds every clock pin to the clock-tree stage's
-  70 ps at SS, TT and FF. On OpenRCX parasitics the worst pin has 0.02 ps
-  left at SS, and on the router's own SPEF two leaf buffer inputs are
-  0.85 ps over (run clock-slew-1).
+  slew check's up to three, so they run in `make regression`, not in CI.
 - The grid trials in `scripts/grid_trial/` estimate the drop of other grids
   on a routed layout. They chose the grid and are not a sign-off check.
