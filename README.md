@@ -85,7 +85,9 @@ placed design, the floorplan and scan check, the routed checks
 (unconstrained endpoints, constraints that match nothing, macros, supplies,
 opens, router DRC and slack, each failing unless `signoff/pending` lists
 it) and the equivalence proof on the final netlist. Each step's output is
-in `build/ci/`, and the run ends with a line `N passed, N failed`.
+in `build/ci/`, and the run ends with a line `N passed, N failed`. On a
+clean clone of commit a69a933 with an empty `HOME`, `.ci/run` ended with
+8 passed, 0 failed in 27 minutes, the testbench lane taking 25 (run ci-5).
 
 The other steps run outside CI:
 
