@@ -20,6 +20,9 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 
+# Register-paired equivalence, with open tools
+include scripts/equiv_paired.mk
+
 # Hand-off views: their files and check, then the commands that write them
 include scripts/views.mk
 include tools/views.mk
