@@ -20,8 +20,9 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 
-# Register-paired equivalence, with open tools
+# Register-paired equivalence and mutant proofs, with open tools
 include scripts/equiv_paired.mk
+include scripts/formal/proofs.mk
 
 # Hand-off views: their files and check, then the commands that write them
 include scripts/views.mk
