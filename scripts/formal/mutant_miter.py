@@ -7,6 +7,7 @@
 # no verdict is a FAIL.
 
 import argparse
+import json
 import fnmatch
 import os
 import re
@@ -49,16 +50,6 @@ CASES = {
         "assume": NEVER_MEET,
         # strengthening for the induction: the word-0 copies and beat counters agree
         "equal": ["word0", "beat_state", "beat_plus1"],
-    },
-    # survivor 8 at the offset store's pins, which it does change: a bad
-    # input that the proof must fail
-    "word0_clear": {
-        "top": "fpn_offset_store",
-        "files": OFFSET_STORE,
-        "change": [WORD0],
-        "history": BLEND_REQUESTS,
-        "assume": NEVER_MEET,
-        "equal": ["beat_state", "beat_plus1"],
     },
     # survivor 103, first half: the gradient gate's clock enable held high
     "gate_enable": {
@@ -105,16 +96,6 @@ CASES = {
         "assume": ["!(accept_valid && stats_request)",
                    "!(clear_active && (accept_valid || stats_request))"],
     },
-    # bad inputs: without the condition on the mask, both proofs must fail
-    "gate_enable_always": {"like": "gate_enable", "when": {}},
-    "stats_mask_always": {"like": "stats_mask",
-                          "change": [("rtl/fpn_column_stats.sv", 116,
-                                      "accept_valid & (|accept_mask[k * BANK_LANES +: BANK_LANES])",
-                                      "accept_valid & (|mask_other[k * BANK_LANES +: BANK_LANES])"),
-                                     ("rtl/fpn_column_stats.sv", 128, "request_mask <= accept_mask;",
-                                      "request_mask <= mask_other;"),
-                                     ("rtl/fpn_column_stats.sv", 94, "",
-                                      "(* anyseq *) logic [LANES-1:0] mask_other;\n")]},
     # the three survivors at the block's pins
     "block_word0": {"top": "dasyure_fpn", "files": BLOCK, "change": [WORD0],
                     "fixed": {"scan_en": "1'b0"}},
@@ -123,6 +104,11 @@ CASES = {
     "block_gate_enable": {"top": "dasyure_fpn", "files": BLOCK, "change": [GATE_ENABLE],
                           "fixed": {"scan_en": "1'b0"}},
 }
+
+# Bad inputs, which must end in a counterexample: a case of the table above
+# ("like") with some of its entries replaced
+with open("tests/cases/mutant_proof_cases.json") as stream:
+    CASES.update(json.load(stream))
 
 parser = argparse.ArgumentParser()
 parser.add_argument("case", choices=sorted(CASES))
@@ -133,6 +119,7 @@ args = parser.parse_args()
 case = CASES[args.case]
 if "like" in case:
     case = dict(CASES[case["like"]], **{key: value for key, value in case.items() if key != "like"})
+    case["change"] = [tuple(change) for change in case["change"]]
 work = os.path.abspath(os.path.join(args.work, args.case))
 shutil.rmtree(work, ignore_errors=True)
 os.makedirs(os.path.join(work, "mutant"))
