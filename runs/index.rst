@@ -134,3 +134,13 @@ last whole sign-off, written by the command itself (``--record``, run full-3).
      - n/a
      - n/a
      - n/a
+   * - :doc:`mutants-2 <mutants-2>`
+     - see record
+     - mutant survivors, proofs and the paired equivalence on RTL and netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

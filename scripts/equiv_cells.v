@@ -1,4 +1,4 @@
-// Flop and clock-gate models for scripts/equiv_registers.py
+// Flop and clock-gate models for the register-paired equivalence
 
 // Each flop holds its true state in 'state', the name that the check pairs on.
 module DFFHQNx1_ASAP7_75t_L (input CLK, input D, output QN);

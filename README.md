@@ -102,13 +102,18 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   coverage run at 8 lanes only, so `fpn_window_split` and the 4-lane
   generate blocks have no mutant or coverage check.
 - Three mutants survive the bench (run full-3, 29 of 30 and 18 of 20
-  caught). By reasoning, none changes what the specification defines at the
-  pins: a bit of the offset word-0 clear is rewritten by every blend before
-  it can reach a corrected sample, a wider read hit in the offset store only
-  reads macros whose data nothing uses, and the gradient gate's clock
-  enable only saves power. None was proved equivalent, and none has a test.
-- The equivalence checker gives no answer (rather than a difference) on a
-  gate changed inside a blend lane (`make equiv-case-deep`), a listed miss.
+  caught), and none changes what the specification defines at the pins, so
+  none has a test (run mutants-2, `runs/mutants-2.rst`). The offset word-0
+  clear (8) adds 8/64 DN to column 5 of a frame's first beat, where the
+  dither threshold is 40 and the drift still 0, so it rounds away. The wider
+  read hit in the offset store (92) and the gradient gate's clock enable
+  (103) are proved equivalent at their units' pins (`make mutant-proofs`),
+  under assumptions that the RTL asserts in simulation. At the block's pins
+  all three proofs ran out of time, so none is proved there.
+- The equivalence checker gives no answer (rather than a difference) on the
+  gate that `make equiv-case-deep` changes in the blend's write-back beat
+  counter, a listed miss. The register-paired comparison with Yosys and
+  yosys-abc finds it (`make equiv-paired-cases`, mutants-2).
 - The layout carries 34,372 hold buffers, most of them on the scan paths,
   because the flow repairs hold with `scan_en` free (route-2).
 - The floorplan script's bad inputs take five minutes each and run in
