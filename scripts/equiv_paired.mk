@@ -6,7 +6,7 @@ PAIRED_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 .PHONY: equiv-paired equiv-paired-final equiv-paired-cases equiv-paired-case-good equiv-paired-case-deep
 
-equiv-paired:
+equiv-paired: platform
 	@test -n "$(NETLIST)" || { echo "FAIL equiv-paired: give NETLIST=<netlist.v>"; exit 1; }
 	python3 scripts/equiv_registers.py --platform $(PLATFORM_DIR) \
 	  --work $(PAIRED_WORK)/$(basename $(notdir $(NETLIST))) $(NETLIST)

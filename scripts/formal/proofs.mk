@@ -21,17 +21,17 @@ define run_proofs
 	done; test $$failed -eq 0
 endef
 
-mutant-proofs:
+mutant-proofs: platform
 	$(call run_proofs,$(MUTANT_PROOFS))
 
-mutant-proofs-block:
+mutant-proofs-block: platform
 	$(call run_proofs,$(MUTANT_PROOFS_BLOCK))
 
 # Survivor 8 changes the offset store's pins, and the two halves of survivor
 # 103 differ once the mask is compared, or taken, without accept_valid.
 MUTANT_PROOF_CASES = word0_clear gate_enable_always stats_mask_always
 
-mutant-proof-cases:
+mutant-proof-cases: platform
 	@mkdir -p $(FORMAL_WORK)
 	@failed=0; for proof in $(MUTANT_PROOF_CASES); do \
 	  python3 scripts/formal/mutant_miter.py $$proof --platform $(PLATFORM_DIR) --work $(FORMAL_WORK) \
