@@ -194,3 +194,13 @@ last whole sign-off, written by the command itself (``--record``, run full-3).
      - 0
      - 17,788 routed
      - 87,921
+   * - :doc:`mutants-2 <mutants-2>`
+     - see record
+     - mutant survivors, proofs and the paired equivalence on RTL and netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
