@@ -65,9 +65,10 @@ ci:
 	scripts/ci.sh
 
 # Tests beyond CI: the 4-lane build, the bad inputs of the own checks, the
-# simulations and the equivalence check. Every step runs, so that one
+# simulations, the equivalence checks and the mutant proofs. Every step runs, so that one
 # failure does not hide the next.
-REGRESSION_STEPS = bench-lanes4 bench-lanes8 bench-lanes4-cases check-cases sim-cases equiv-case
+REGRESSION_STEPS = bench-lanes4 bench-lanes8 bench-lanes4-cases check-cases sim-cases equiv-case \
+                   mutant-proofs mutant-proof-cases equiv-paired-cases
 
 regression:
 	@passed=0; failed=0; \

@@ -69,7 +69,7 @@ is a tool the project needs and does not carry.
     make own-checks    # GDS layers, SLVT share, floorplan, grid track share and clock-path slew
     make hold-report   # hold slack by endpoint class, hold buffers by the pin they protect
     make views         # hand-off views in build/views (GDS, LEF, Liberty, netlists, SPEF, SDC), then their check
-    make regression    # 4-lane benches, bad inputs of the own checks, netlist simulation and equivalence cases
+    make regression    # 4-lane benches, bad inputs of the own checks, simulation and equivalence cases, mutant proofs
     make signoff       # everything from scratch, then the whole sign-off
 
 The test command, which CI runs, is:
@@ -99,6 +99,7 @@ The other steps run outside CI:
 | testbench on the 4-lane RTL and its two bad inputs | `make regression` |
 | bad inputs of the own checks | `make regression`, `make check-cases` |
 | netlist simulation cases and the equivalence case | `make regression` |
+| mutant proofs at the units' pins and the register-paired equivalence cases | `make regression` |
 
 ## Open items
 
