@@ -181,11 +181,26 @@ that the flow keeps.
 
 The ``shift`` mode gives the same figures.
 
-Not checked
------------
+Weaknesses and what was not checked
+-----------------------------------
 
 Hold at sign-off has 1.4 ps left at the fast corner (route-2 had 5.8 ps).
 The margin covers the 99th percentile of the router's optimism, not every
 end. The ends with the least slack are scan hops and flop-to-flop paths
 inside the block. A chip integration that times the block flat against its
 own extraction may read a few ps less there.
+
+The setup repair of the tree stage runs together with the functional hold
+repair, with ``scan_en`` held, so the paths from ``scan_en`` to the 30,253
+enable pins are first timed again at global route. They read -284 ps there
+(4,622 ends), and that stage's repair closed them with 1,087 buffers and
+7,287 resized cells, against 638 and 3,761 in route-2. Sign-off holds
+``scan_en`` by case analysis and never times these paths. Repairing setup
+at the tree stage with ``scan_en`` free would spare that work, and was not
+tried.
+
+``make regression`` was not run as a whole on this commit. Its steps were
+last run one by one: the 4-lane benches and their cases (lanes4-1), the own
+checks' bad inputs (``make check-cases`` before the clock slew cases, and
+those cases in clock-slew-1), the simulation and equivalence cases
+(route-2), and the mutant proofs and paired equivalence cases (mutants-2).
