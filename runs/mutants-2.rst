@@ -66,7 +66,8 @@ case                   proved at, and assumed                                wal
 
 The block miter has 111,487 latches and 520,220 AND nodes. Bounded checking
 found no difference in 19 frames, and the register correspondence and
-induction that follow had not finished when the time ran out.
+induction that follow had not finished when the time ran out. A second try
+of ``block_read_hit`` with a limit of 7200 s ended the same way.
 
 ``make mutant-proof-cases`` runs three bad inputs from
 ``tests/cases/mutant_proof_cases.json``, and each ends in a counterexample:
@@ -134,7 +135,7 @@ netlist                                    wall         result
 =========================================  ===========  ==========================================
 synthesized, unchanged                     5 min        pass, 30,253 flops paired
 synthesized, ``u_blend._0847_`` as OR2     5 min        fail at ``u_blend.blend_write_beat[0].d``
-routed, signed-off ``6_final.v``           6 min 44 s   pass, 30,253 flops paired
+routed, signed-off ``6_final.v``           8 min        pass, 30,253 flops paired
 =========================================  ===========  ==========================================
 
 The failing comparison names the state that shows the change::
@@ -144,10 +145,12 @@ The failing comparison names the state that shows the change::
 
 So the case is decided, as a difference, by this comparison. ``make
 equiv-paired-cases`` runs the changed and the unchanged synthesized netlist
-(10 min 18 s for both), and ``make equiv-paired NETLIST=...`` any other. A
-pass holds in every state, reachable or not, but the check relies on the
-flop names that synthesis keeps: a retimed or merged register fails the
-pairing rather than passing wrongly. ``equiv-case-deep`` stays a listed
+(10 min 18 s for both), and ``make equiv-paired NETLIST=...`` any other.
+The routed netlist was compared with ``make equiv-paired-final``, its
+``FLOW_RESULTS`` pointed at the kept route-2 results, since this build holds
+no layout. A pass holds in every state, reachable or not, but the check
+relies on the flop names that synthesis keeps. A retimed or merged register
+fails the pairing rather than passing wrongly. ``equiv-case-deep`` stays a listed
 miss of the equivalence checker itself.
 
 Not checked
