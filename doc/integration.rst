@@ -269,11 +269,13 @@ limits of the views.
 - ``LANES = 4`` is built in the RTL and simulated, and placed on the 8-lane
   outline, but it was not routed or signed off. The views are of the 8-lane
   block.
-- Three mutants survive the testbench. By reasoning none changes what the
-  specification defines at the pins, but none was proved equivalent and none
-  has a test.
-- The equivalence checker gives no answer on a gate changed inside a blend
-  lane, a listed miss.
+- Three mutants survive the testbench. None changes what the specification
+  defines at the pins, so none has a test. Two are proved equivalent at
+  their own units' pins, and no proof at the block's pins has ended
+  (mutants-2).
+- The equivalence checker gives no answer on a gate changed in the blend's
+  write-back beat counter, a listed miss. A register-paired comparison with
+  open tools finds that gate and passes the routed netlist (mutants-2).
 - Hold at the block's sign-off has 1.4 ps left at the fast corner
   (full-4). The flow keeps 5 ps of hold margin against its own extraction,
   which covers its difference from sign-off at 99% of the ends.
