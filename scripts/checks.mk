@@ -81,7 +81,7 @@ define expect
 	grep -Eq '$(2)' $(CHECKS_WORK)/cases/$@.log || { echo "$@: no line matches '$(2)'"; exit 1; }
 endef
 
-CASES_TECH = case-tech-kit case-tech-derived case-tech-no-pad
+CASES_TECH = case-tech-kit case-tech-derived case-tech-no-pad case-tech-m7-spacing
 CASES_GDS = case-gds-m8-shape case-gds-above-m7 case-gds-no-top case-gds-truncated case-gds-not-stream \
             case-gds-wrong-top case-gds-two-tops case-gds-two-tops-named case-gds-missing case-gds-m7-only \
             case-gds-stdcells
@@ -89,7 +89,7 @@ CASES_SLVT = case-slvt-over-limit case-slvt-at-limit case-slvt-split-component c
              case-slvt-no-cells case-slvt-unknown-master case-slvt-no-components case-slvt-missing
 CASES_GRID = case-grid-clean case-grid-wide-m7
 CASES_VIEWS = case-views-small case-views-obs-m8 case-views-obs-notch case-views-bus-width case-views-no-hold \
-              case-views-missing
+              case-views-missing case-views-sourced case-views-path
 # Each floorplan case reads the placed DEF again, about five minutes apiece.
 CASES_FLOORPLAN = case-floorplan-clean case-floorplan-cell-in-notch case-floorplan-wire-in-notch \
                   case-floorplan-macro-flipped case-floorplan-pin-moved case-floorplan-chain-broken
@@ -115,6 +115,12 @@ case-tech-no-pad:
 	@mkdir -p $(CHECKS_WORK)
 	sed '/^LAYER Pad$$/,/^END Pad$$/d' $(DERIVED_LEF) > $(CHECKS_WORK)/tech_no_pad.lef
 	$(call expect,1,^check_tech: FAIL: .*lacks Pad, scripts/check_tech $(CHECKS_WORK)/tech_no_pad.lef $(KIT_LEF))
+
+case-tech-m7-spacing:
+	@mkdir -p $(CHECKS_WORK)
+	sed '/^LAYER M7$$/,/^END M7$$/s/^ SPACING 0.032 ;/ SPACING 0.036 ;/' $(DERIVED_LEF) > $(CHECKS_WORK)/tech_m7_spacing.lef
+	$(call expect,1,^check_tech: FAIL: .*differs from the kit in LAYER M7: "SPACING 0.036 ;" for "SPACING 0.032 ;", \
+	  scripts/check_tech $(CHECKS_WORK)/tech_m7_spacing.lef $(KIT_LEF))
 
 CHECK_GDS = $(PYTHON_EXE) scripts/check_gds_layers.py --kit $(KIT_DIR)
 
@@ -197,7 +203,7 @@ VIEWS_CASE = $(PYTHON_EXE) scripts/check_views.py --top views_small --def tests/
              --netlist tests/cases/views_small.v --sdc func=tests/cases/views_small.sdc
 
 case-views-small:
-	$(call expect,0,^11 passed$(comma) 0 failed, $(VIEWS_CASE) --lef tests/cases/views_small.lef --liberty func=tests/cases/views_small.lib)
+	$(call expect,0,^12 passed$(comma) 0 failed, $(VIEWS_CASE) --lef tests/cases/views_small.lef --liberty func=tests/cases/views_small.lib)
 
 case-views-obs-m8:
 	$(call expect,1,^FAIL lef-layers: geometry on M8$(comma) V7$(comma) outside M1 to M7, \
@@ -218,6 +224,16 @@ case-views-no-hold:
 case-views-missing:
 	$(call expect,1,^FAIL run: .*could not be read, \
 	  $(VIEWS_CASE) --lef tests/cases/views_missing.lef --liberty func=tests/cases/views_small.lib)
+
+case-views-sourced:
+	$(call expect,1,^FAIL standalone: .*views_sourced.sdc sources /opt/signoff/sdc.tcl, \
+	  $(PYTHON_EXE) scripts/check_views.py --top views_small --def tests/cases/views_small.def \
+	  --netlist tests/cases/views_small.v --sdc func=tests/cases/views_sourced.sdc \
+	  --lef tests/cases/views_small.lef --liberty func=tests/cases/views_small.lib)
+
+case-views-path:
+	$(call expect,1,^FAIL standalone: 1 found: views_path.lib:4 names /var/tmp/views_small/final.def, \
+	  $(VIEWS_CASE) --lef tests/cases/views_small.lef --liberty func=tests/cases/views_path.lib)
 
 # The generator writes the bad copies above from the small block's views.
 views-cases:
