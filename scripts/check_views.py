@@ -2,7 +2,7 @@
 # Hand-off views against the netlist, the routed DEF and the constraints
 #
 #   $PYTHON_EXE scripts/check_views.py --def DEF --netlist V --lef LEF \
-#     --sdc func=constraints/func.sdc --liberty func=VIEW.lib ... [--allow signoff/dasyure_fpn.toml]
+#     --sdc func=VIEW.sdc --liberty func=VIEW.lib ... [--text OTHER_VIEW ...] [--allow signoff/dasyure_fpn.toml]
 #
 # Each --liberty names the mode whose --sdc it was written from. Inputs that
 # the SDC holds by case analysis, and inputs that the sign-off configuration
@@ -361,6 +361,7 @@ def read_sdc(path, bits):
     budgets = {"input": {}, "output": {}}
     held = set()
     empty = []
+    outside = []
 
     def port_list(argument):
         return [word[5:] for word in interpreter.splitlist(argument) if word.startswith("port:")]
@@ -405,7 +406,7 @@ def read_sdc(path, bits):
                 word = words[index]
                 if word in with_value:
                     if word == "-clock":
-                        clock = words[index + 1]
+                        clock = words[index + 1].removeprefix("object:")
                     index += 2
                     continue
                 if word in ("-max", "-min"):
@@ -428,6 +429,7 @@ def read_sdc(path, bits):
         held.difference_update(port_list(ports))
 
     def at_mean_arrival(clock):
+        outside.append("calls at_mean_arrival")
         return f"-clock {clock}"
 
     def ignored(*arguments):
@@ -437,8 +439,7 @@ def read_sdc(path, bits):
         return "object:" + " ".join(arguments)
 
     def source(name):
-        if not name.endswith("/signoff/sdc.tcl"):
-            raise tkinter.TclError(f"source of {name} is not followed")
+        outside.append(f"sources {name}")
         return ""
 
     interpreter.createcommand("get_ports", get_ports)
@@ -449,7 +450,7 @@ def read_sdc(path, bits):
     interpreter.createcommand("unset_case_analysis", unset_case_analysis)
     interpreter.createcommand("at_mean_arrival", at_mean_arrival)
     interpreter.createcommand("source", source)
-    for name in ("set_clock_uncertainty", "set_driving_cell", "set_load", "set_timing_derate",
+    for name in ("current_design", "set_clock_uncertainty", "set_driving_cell", "set_load", "set_timing_derate",
                  "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_propagated_clock",
                  "set_clock_transition", "set_input_transition"):
         interpreter.createcommand(name, ignored)
@@ -466,7 +467,25 @@ def read_sdc(path, bits):
         give_up(f"{path} does not run: {error}")
     if empty:
         give_up(f"{path}: {listed(set(empty))} match no port of the netlist")
-    return clocks, budgets, held
+    return clocks, budgets, held, outside
+
+
+# Paths of this machine: absolute paths, and paths from an environment variable or a home folder
+MACHINE_PATH = re.compile(r"""(?:^|(?<=[\s"'{(=,]))(/[\w.+-]+(?:/[\w.+-]+)+|\$\{?[A-Za-z_]\w*\}?/[\w.+/-]*|~/[\w.+/-]*)""")
+
+
+def machine_paths(path):
+    found = []
+    try:
+        with open(path, errors="replace") as stream:
+            for number, line in enumerate(stream, 1):
+                if "/" in line:
+                    match = MACHINE_PATH.search(line)
+                    if match:
+                        found.append(f"{path.rsplit('/', 1)[-1]}:{number} names {match.group(1)}")
+    except OSError as error:
+        give_up(f"{path} could not be read: {error}")
+    return found
 
 
 # Geometry
@@ -531,6 +550,8 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
     parser.add_argument("--liberty", action="append", default=[], metavar="MODE=FILE")
+    parser.add_argument("--text", action="append", default=[], metavar="FILE",
+                        help="another view to search for paths of this machine")
     parser.add_argument("--allow", help="sign-off configuration whose unread inputs need no arcs")
     parser.add_argument("--top", default="dasyure_fpn")
     arguments = parser.parse_args()
@@ -659,9 +680,20 @@ def main():
     # SDC
     constraints = {mode: read_sdc(path, signal_bits) for mode, path in modes.items()}
 
+    # Views that stand alone
+    # A view may name no file outside itself: the chip team has no copy of
+    # this machine's tools, kit or build folder.
+    problems = [f"{path.rsplit('/', 1)[-1]} {fault}" for mode, path in modes.items()
+                for fault in sorted(set(constraints[mode][3]))]
+    viewed = [arguments.lef, arguments.netlist, *modes.values(), *(path for _, path in libraries), *arguments.text]
+    for path in viewed:
+        problems += machine_paths(path)
+    report(not problems, "standalone", f"{len(viewed)} views source nothing and name no path of this machine"
+           if not problems else f"{len(problems)} found: {listed(problems)}")
+
     # Liberty
     for mode, path in libraries:
-        clocks, budgets, held = constraints[mode]
+        clocks, budgets, held, _ = constraints[mode]
         label = re.sub(r"\.lib$", "", path.rsplit("/", 1)[-1])
         attributes, children = read_liberty(path)
         types = {}

@@ -22,7 +22,7 @@ views_lib_files = $(sort $(foreach vt,$(VIEWS_VT),$(wildcard $(PLATFORM_DIR)/lib
 
 VIEWS_SPEF   = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dasyure_fpn_$(corner).spef)
 VIEWS_MODELS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dasyure_fpn_$(mode)_$(corner).lib))
-VIEWS_SDC    = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/dasyure_fpn_$(mode).sdc)
+VIEWS_SDC    = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dasyure_fpn_$(mode)_$(corner).sdc))
 VIEWS_FILES  = $(VIEWS_DIR)/dasyure_fpn.gds $(VIEWS_DIR)/dasyure_fpn.v $(VIEWS_DIR)/dasyure_fpn.pg.v \
                $(VIEWS_DIR)/dasyure_fpn.lef $(VIEWS_MODELS) $(VIEWS_SPEF) $(VIEWS_SDC)
 
@@ -42,10 +42,6 @@ $(VIEWS_DIR)/dasyure_fpn.v: $(VIEWS_FROM)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/dasyure_fpn_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 # Constraints for the timing models
 # The models take the modes' own constraints without set_driving_cell,
 # because the model counts the clock port's driver into every arc.
@@ -58,6 +54,7 @@ CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py
 
 check-views:
 	$(CHECK_VIEWS) --def $(VIEWS_DEF) --netlist $(VIEWS_DIR)/dasyure_fpn.v --lef $(VIEWS_DIR)/dasyure_fpn.lef \
-	  $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=constraints/$(mode).sdc) \
-	  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),--liberty $(mode)=$(VIEWS_DIR)/dasyure_fpn_$(mode)_$(corner).lib)) \
+	  $(foreach view,$(VIEWS_MODES:%=dasyure_fpn_%),$(foreach corner,$(VIEWS_CORNERS),\
+	    --sdc $(view)_$(corner)=$(VIEWS_DIR)/$(view)_$(corner).sdc --liberty $(view)_$(corner)=$(VIEWS_DIR)/$(view)_$(corner).lib)) \
+	  --text $(VIEWS_DIR)/dasyure_fpn.pg.v $(foreach spef,$(VIEWS_SPEF),--text $(spef)) \
 	  --allow signoff/dasyure_fpn.toml

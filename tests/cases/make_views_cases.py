@@ -55,3 +55,7 @@ hold = liberty.index("timing_type : hold_rising;", reset)
 start = liberty.rindex("      timing() {", reset, hold)
 end = liberty.index("      timing() {", hold)
 save("views_no_hold.lib", liberty[:start] + liberty[end:], "/* {} */")
+
+# A model that names the folder it was written from
+save("views_path.lib", replaced(liberty, '  comment : "";', '  comment : "written from /var/tmp/views_small/final.def";'),
+     "/* {} */")
