@@ -31,6 +31,9 @@ include tools/views.mk
 # Own checks on the layout and their bad inputs
 include scripts/checks.mk
 
+# Figures of the timing, IR and track-usage summary
+include scripts/summary.mk
+
 .PHONY: all tech lint bench early check-floorplan routed ci regression signoff signoff-run fourstate-final scan-shift-final clean
 
 all: layout

@@ -6,10 +6,19 @@
 # A track counts as taken wherever a minimum-width signal wire on it would
 # break the spacing rule to a supply wire, with the spacing that the supply
 # wire's width sets. Track length is counted inside the L-shaped die.
+# SHARE_LAYERS names more layers whose share is printed without a limit.
 # CHECK_CASE names a script that alters the design first (the bad inputs in
 # tests/cases).
 
 set limits {M6 20.0 M7 25.0}
+set layer_limits $limits
+if { [info exists ::env(SHARE_LAYERS)] } {
+  foreach name $::env(SHARE_LAYERS) {
+    if { ![dict exists $limits $name] } {
+      lappend layer_limits $name none
+    }
+  }
+}
 
 set passed 0
 set failed 0
@@ -106,7 +115,7 @@ proc merged_length {intervals lo hi} {
   return $total
 }
 
-foreach {layer_name limit} $limits {
+foreach {layer_name limit} $layer_limits {
   set layer [$tech findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
   if { $layer == "NULL" || $grid == "NULL" } {
@@ -114,11 +123,25 @@ foreach {layer_name limit} $limits {
     continue
   }
   set vertical [expr {[$layer getDirection] == "VERTICAL"}]
+  # Tracks of every pattern on the layer (M2 has several), in order
+  set tracks {}
   if { $vertical } {
-    lassign [$grid getGridPatternX 0] origin count step
+    set patterns [$grid getNumGridPatternsX]
   } else {
-    lassign [$grid getGridPatternY 0] origin count step
+    set patterns [$grid getNumGridPatternsY]
   }
+  for {set pattern 0} {$pattern < $patterns} {incr pattern} {
+    if { $vertical } {
+      lassign [$grid getGridPatternX $pattern] origin pattern_count step
+    } else {
+      lassign [$grid getGridPatternY $pattern] origin pattern_count step
+    }
+    for {set k 0} {$k < $pattern_count} {incr k} {
+      lappend tracks [expr {$origin + $k * $step}]
+    }
+  }
+  set tracks [lsort -integer -unique $tracks]
+  set count [llength $tracks]
   set track_width [$layer getWidth]
 
   # Supply wires on the layer, widened by the keep-out each one sets
@@ -146,9 +169,9 @@ foreach {layer_name limit} $limits {
           set across_hi [expr {[$box yMax] + $keep}]
           set along [list [expr {[$box xMin] - $keep}] [expr {[$box xMax] + $keep}]]
         }
-        set first [expr {max(0, int(floor(($across_lo - $origin) / double($step))) + 1)}]
-        for {set k $first} {$k < $count} {incr k} {
-          set track [expr {$origin + $k * $step}]
+        set first [lsearch -sorted -integer -bisect $tracks $across_lo]
+        for {set k [expr {max(0, $first)}]} {$k < $count} {incr k} {
+          set track [lindex $tracks $k]
           if { $track >= $across_hi } {
             break
           }
@@ -163,7 +186,7 @@ foreach {layer_name limit} $limits {
   set total 0.0
   set taken 0.0
   for {set k 0} {$k < $count} {incr k} {
-    set track [expr {$origin + $k * $step}]
+    set track [lindex $tracks $k]
     if { $vertical } {
       set lo [$die yMin]
       set hi [expr {$track < $notch_x ? [$die yMax] : $notch_y}]
@@ -177,9 +200,14 @@ foreach {layer_name limit} $limits {
     }
   }
   set share [expr {100.0 * $taken / $total}]
-  report [expr {$wires > 0 && $share <= $limit}] $layer_name \
-    [format "%.1f%% of the track length (%.0f of %.0f um, %d tracks, %d supply wires); the specification allows %.0f%%" \
-       $share [expr {$taken / $dbu}] [expr {$total / $dbu}] $count $wires $limit]
+  set figures [format "%.1f%% of the track length (%.0f of %.0f um, %d tracks, %d supply wires)" \
+                 $share [expr {$taken / $dbu}] [expr {$total / $dbu}] $count $wires]
+  if { $limit == "none" } {
+    puts "SHARE $layer_name: $figures"
+  } else {
+    report [expr {$wires > 0 && $share <= $limit}] $layer_name \
+      [format "%s; the specification allows %.0f%%" $figures $limit]
+  }
 }
 
 finish
