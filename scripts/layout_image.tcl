@@ -7,4 +7,8 @@ foreach flavour {L R SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(DEF)
 
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PNG)
+set width 1600
+if { [info exists ::env(WIDTH)] } {
+  set width $::env(WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PNG)

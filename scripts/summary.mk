@@ -1,14 +1,18 @@
 # Figures for the timing, IR and track-usage summary, from a sign-off run
 #
 # SUMMARY_RUN is the run's output folder. The worst paths by group are timed
-# on the run's own layout and parasitics, one session for each mode and corner.
+# on the run's own layout and parasitics, one session for each corner, in the
+# functional mode only. With scan_en held at 1 the open timer passes no clock
+# edge through a clock gate, so in the shift mode it leaves every register
+# behind a gate untimed.
 
 SUMMARY_RUN     ?= build/signoff/release
 SUMMARY_DIR     ?= build/summary
 SUMMARY_THREADS ?= 2
 SUMMARY_VDD      = 0.70
 
-SUMMARY_PATHS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(SUMMARY_DIR)/paths_$(mode)_$(corner).txt))
+SUMMARY_MODES   = func
+SUMMARY_PATHS   = $(foreach mode,$(SUMMARY_MODES),$(foreach corner,$(VIEWS_CORNERS),$(SUMMARY_DIR)/paths_$(mode)_$(corner).txt))
 
 .PHONY: summary
 
@@ -26,7 +30,7 @@ $(SUMMARY_DIR)/paths_$(1)_$(2).txt: $(SUMMARY_RUN)/layout/final.def $(SUMMARY_RU
 	  || { tail -5 $$@.log; exit 1; }
 	grep -E '^(registers|summary|path) ' $$@.log > $$@
 endef
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call summary_paths,$(mode),$(corner)))))
+$(foreach mode,$(SUMMARY_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call summary_paths,$(mode),$(corner)))))
 
 # Power grid's share of the tracks on every layer
 $(SUMMARY_DIR)/tracks.txt: $(SUMMARY_RUN)/layout/final.def scripts/grid_tracks.tcl

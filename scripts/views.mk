@@ -49,6 +49,32 @@ $(VIEWS_WORK)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
+# Parasitics, one extraction a corner
+# The router's own extraction puts the clock arrivals up to 5 ps from
+# sign-off's, which moved the budgets' reference pins, so the views take
+# sign-off's extraction.
+VIEWS_OPENROAD = openroad -no_init -exit -threads $(VIEWS_THREADS)
+
+$(VIEWS_DIR)/dasyure_fpn_%.spef: $(VIEWS_DEF) scripts/views/parasitics.tcl scripts/views/load.tcl
+	@mkdir -p $(VIEWS_WORK)
+	DESIGN_DEF=$(VIEWS_DEF) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* LIB_FILES="$(call views_lib_files,$*)" \
+	SPEF_OUT=$@ $(VIEWS_OPENROAD) scripts/views/parasitics.tcl > $(VIEWS_WORK)/parasitics_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS_WORK)/parasitics_$*.log; exit 1; }
+	grep -E '^\[(WARNING|ERROR)' $(VIEWS_WORK)/parasitics_$*.log || true
+
+# Stand-alone constraints, one session for each mode and corner
+# The timer picks each reference pin as sign-off does, on the same parasitics.
+define views_constraints
+$(VIEWS_DIR)/dasyure_fpn_$(1)_$(2).sdc: $(VIEWS_DEF) $(VIEWS_DIR)/dasyure_fpn_$(2).spef constraints/$(1).sdc \
+                                        scripts/views/constraints.tcl scripts/views/load.tcl
+	DESIGN_DEF=$(VIEWS_DEF) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(2) LIB_FILES="$$(call views_lib_files,$(2))" \
+	SPEF=$(VIEWS_DIR)/dasyure_fpn_$(2).spef SDC=constraints/$(1).sdc SDC_OUT=$$@ \
+	$(VIEWS_OPENROAD) scripts/views/constraints.tcl > $(VIEWS_WORK)/constraints_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(VIEWS_WORK)/constraints_$(1)_$(2).log; exit 1; }
+	grep -E '^(\[ERROR|references:|  -reference_pin)' $(VIEWS_WORK)/constraints_$(1)_$(2).log || true
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_constraints,$(mode),$(corner)))))
+
 # check
 CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py
 

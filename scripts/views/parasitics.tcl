@@ -1,26 +1,18 @@
-# Parasitics of the routed DEF at one corner, extracted as the flow's final report does
+# Parasitics of the routed DEF at one corner
 #
 #   DESIGN_DEF=.../6_final.def PLATFORM_DIR=build/platform/asap7_m7 CORNER=SS LIB_FILES="..." \
-#     SDC=build/views/work/func.sdc SPEF_OUT=build/views/dasyure_fpn_SS.spef \
-#     openroad -no_init -exit scripts/views/parasitics.tcl
+#     SPEF_OUT=build/views/dasyure_fpn_SS.spef openroad -no_init -exit scripts/views/parasitics.tcl
 #
-# The extraction runs with the corner's Liberty and the constraints loaded,
-# as in the flow's final report. Without them the wires came out with about
-# 40% less resistance than in the flow's 6_final.spef.
+# The extraction is OpenROAD's with the kit's rules and the via resistances
+# of setRC.tcl, which is how sign-off extracts the layout, so that the
+# views and the port budgets' reference pins agree with sign-off. The
+# Liberty is read only because set_layer_rc needs its units.
 
 source [file join [file dirname [info script]] load.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
 
 # Extraction
 # The kit has one set of extraction rules, so every corner takes model 0.
-# setRC.tcl gives the via and wire resistances that the rules leave out.
-set model_index 0
-if { [info exists ::env(RC_MODEL_INDEX)] } {
-  set model_index $::env(RC_MODEL_INDEX)
-}
-source $platform/setRC.tcl
-define_process_corner -ext_model_index $model_index $::env(CORNER)
+define_process_corner -ext_model_index 0 $::env(CORNER)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(SPEF_OUT)
