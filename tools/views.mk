@@ -15,26 +15,6 @@ $(VIEWS_DIR)/dasyure_fpn.lef $(VIEWS_DIR)/dasyure_fpn.pg.v &: $(VIEWS_DEF) $(VIE
 	$(VIEWS_LAYPNR) scripts/views/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -5 $(VIEWS_WORK)/abstract.log; exit 1; }
 	grep -E '^(VDD|VSS|outline):' $(VIEWS_WORK)/abstract.log
 
-# parasitics, one extraction a corner
-$(VIEWS_DIR)/dasyure_fpn_%.spef: $(VIEWS_DEF) $(VIEWS_TECH) $(VIEWS_WORK)/func.sdc scripts/views/parasitics.tcl \
-                                 scripts/views/load.tcl
-	DESIGN_DEF=$(VIEWS_DEF) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* LIB_FILES="$(call views_lib_files,$*)" \
-	SDC=$(VIEWS_WORK)/func.sdc SPEF_OUT=$@ \
-	$(VIEWS_LAYPNR) scripts/views/parasitics.tcl > $(VIEWS_WORK)/parasitics_$*.log 2>&1 || { tail -5 $(VIEWS_WORK)/parasitics_$*.log; exit 1; }
-	grep -E '^\[(WARNING|ERROR)' $(VIEWS_WORK)/parasitics_$*.log || true
-
-# stand-alone constraints, one session for each mode and corner
-define views_constraints
-$(VIEWS_DIR)/dasyure_fpn_$(1)_$(2).sdc: $(VIEWS_DEF) $(VIEWS_DIR)/dasyure_fpn_$(2).spef constraints/$(1).sdc \
-                                        scripts/views/constraints.tcl scripts/views/load.tcl
-	DESIGN_DEF=$(VIEWS_DEF) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(2) LIB_FILES="$$(call views_lib_files,$(2))" \
-	SPEF=$(VIEWS_DIR)/dasyure_fpn_$(2).spef SDC=constraints/$(1).sdc SDC_OUT=$$@ \
-	$(VIEWS_LAYPNR) scripts/views/constraints.tcl > $(VIEWS_WORK)/constraints_$(1)_$(2).log 2>&1 \
-	  || { tail -5 $(VIEWS_WORK)/constraints_$(1)_$(2).log; exit 1; }
-	grep -E '^(\[ERROR|references:|  -reference_pin)' $(VIEWS_WORK)/constraints_$(1)_$(2).log || true
-endef
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_constraints,$(mode),$(corner)))))
-
 # timing models, one session for each mode and corner
 define views_model
 $(VIEWS_DIR)/dasyure_fpn_$(1)_$(2).lib: $(VIEWS_DEF) $(VIEWS_DIR)/dasyure_fpn_$(2).spef $(VIEWS_WORK)/$(1).sdc \
