@@ -7,23 +7,30 @@ out on ASAP7 with routing on M1 to M7 only, on an L-shaped outline whose notch
 at the upper right takes the sensor-interface block. This page tells the chip
 team what the block needs from the chip, what it delivers and what is still
 open. The function and the registers are in the specification and the
-interface description, and the floorplan notes derive the outline and the
-grid.
+interface description, the floorplan notes derive the outline and the grid,
+and the timing, IR and track-usage summary gives the sign-off figures.
 
-The block is signed off. The whole sign-off of the last layout gives
-SIGNOFF PASS (run full-4). The layout figures below are those of the route-3
-layout, and the figures of the views those of run views-3, which wrote them
-from that layout.
+This page describes release 1.0. Its figures come from run release-1.0,
+the release sign-off of the layout that ``make signoff`` builds from the
+release commit, and from the views that ``make views`` writes from that
+layout. That layout is byte-identical to the one recorded as route-3.
 
 Outline and layers
 ------------------
 
+The die is the polygon below, in um, counter-clockwise from the origin at
+the lower left corner of the bounding box, as the DEF's ``DIEAREA`` gives it.
+
+.. code-block:: text
+
+   (0, 0) (0, 273.780) (262.818, 273.780) (262.818, 177.930)
+   (438.048, 177.930) (438.048, 0)
+
 ==================================  ===========================================
 item                                value
 ==================================  ===========================================
-bounding box                        438.048 x 273.780 um, origin at its lower
-                                    left corner
-notch, upper right                  175.230 x 95.850 um, its corner at
+bounding box                        438.048 x 273.780 um
+notch, upper right                  175.230 x 95.850 um, its inner corner at
                                     (262.818, 177.930) um
 block area, the L without the       103,132.986 um2
 notch
@@ -38,8 +45,7 @@ itself. Its ``SIZE`` is the bounding box, and its obstructions cover the two
 rectangles of the L and leave the notch open. An overlap check at the top that
 uses the macro's size will therefore report the neighbour in the notch, and
 that report is expected. The pins on the notch's edge stop 0.1 um short of it,
-and the neighbour's wires bridge that gap. The spans are those of the
-LEF's pin shapes (views-2).
+and the neighbour's wires bridge that gap.
 
 ========================================  ========================  =====  ===============
 pins                                      edge                      layer  span (um)
@@ -66,26 +72,31 @@ rising edges aligned, every second ``clk`` edge with an ``s_axil_aclk`` edge.
 Paths between the two domains are ordinary synchronous paths, with no
 exception and no synchronizer, so a phase offset between the clocks at the
 pins eats into those paths. Inside the block the register clock's root takes
-delay cells until its mean arrival at the registers is within 5 ps of the
-core clock's at SS (run route-3).
+delay cells until its mean arrival at the registers is within a few
+picoseconds of the core clock's at SS.
 
 The block's clock trees add the insertion delays below, from the pin to the
-registers, for a rising edge at the pin with no transition time (views-3).
-They are in the timing models as the clock pins' ``min_clock_tree_path`` and
-``max_clock_tree_path``.
+register and SRAM clock pins, for a rising edge at the pin with no
+transition time. They are the timing models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` (release views). The mean arrival at the registers
+is the sign-off's figure (release-1.0).
 
-==================  =====================  =====================
-clock               SS, min to max (ps)    FF, min to max (ps)
-==================  =====================  =====================
-``clk``             265.9 to 368.5         158.6 to 232.4
-``s_axil_aclk``     328.8 to 348.9         204.1 to 217.1
-==================  =====================  =====================
+==================  ======  ===================  ================
+clock               corner  min to max (ps)      mean (ps)
+==================  ======  ===================  ================
+``clk``             SS      262.5 to 365.4       334.4
+``clk``             FF      157.6 to 231.8       205.2
+``s_axil_aclk``     SS      324.5 to 344.7       338.2
+``s_axil_aclk``     FF      201.2 to 215.5       210.3
+==================  ======  ===================  ================
 
 Resets
 ------
 
 Both resets are synchronous and active low. Either can be asserted alone, in
-the middle of traffic, or both together.
+the middle of traffic, or both together. The minimum lengths cover the pin
+register, the reset tree and the logic behind it, as the interface
+description derives them.
 
 ====================  ==========================  ==============================================
 reset                 minimum length              effect
@@ -104,11 +115,14 @@ Port budgets
 
 The block's own constraints give every port a budget on its clock. The
 budgets count from the mean arrival of that clock at the block's registers,
-not from the clock pin, because the SDC takes its reference from the routed
-tree (``at_mean_arrival``, from the sign-off command's SDC procedures). A
-top that clocks its own launching and capturing registers at the block's
-insertion delay therefore sees the budgets as they stand. Every input is
-driven by a ``BUFx2_ASAP7_75t_L`` and every output carries 10 fF in sign-off.
+not from the clock pin. In the project's SDCs a procedure of the sign-off
+command (``at_mean_arrival``) picks, on the routed tree, the register whose
+clock pin lies nearest that mean, and every budget is set against that pin
+with ``-reference_pin``. The hand-off SDCs hold the result as plain values
+against the named pin, so they need no procedure. A top that clocks its own
+launching and capturing registers at the block's mean insertion delay sees
+the budgets as they stand. Every input is driven by a ``BUFx2_ASAP7_75t_L``
+and every output carries 10 fF in sign-off.
 
 ==============================================  ===============  ==========  ==========
 ports (mode ``func``)                           clock            max (ps)    min (ps)
@@ -126,36 +140,57 @@ ports (mode ``func``)                           clock            max (ps)    min
 Mode ``shift`` runs both clocks at 10 ns and gives every port 3,000 ps. The
 clock uncertainty is 20 ps for setup and 8 ps for hold in both modes.
 
+The reference pins differ between the corners, because the register nearest
+the mean is chosen at each corner alone, as sign-off times each corner
+alone. In mode ``func`` they are the pins that sign-off chose (release-1.0).
+In mode ``shift`` the open timer that writes the SDCs leaves the registers
+behind clock gates untimed, because ``scan_en`` is held at 1, so it takes
+the mean over the other registers. Its pins there arrive within 1.5 ps of
+sign-off's mean at SS and FF, and every port in that mode has 3,000 ps.
+
+======  ======  ===============  ==========================================================
+mode    corner  clock            reference pin
+======  ======  ===============  ==========================================================
+func    SS      ``clk``          ``u_gradient_gate.lane_sample[0][5][12]$_DFF_P_/CLK``
+func    SS      ``s_axil_aclk``  ``u_axil_regs.s_axil_rdata[19]$_SDFFE_PP0P_/CLK``
+func    FF      ``clk``          ``u_blend.g_lane[4].u_lane.offset_delay[6][2]$_DFF_P_/CLK``
+func    FF      ``s_axil_aclk``  ``u_axil_regs.write_data[24]$_DFFE_PP_/CLK``
+shift   SS      ``clk``          ``u_stream_in.clamped_height[12]$_DFF_P_/CLK``
+shift   SS      ``s_axil_aclk``  ``u_axil_regs.read_address[6]$_DFFE_PP_/CLK``
+shift   FF      ``clk``          ``u_stream_out.storage[1][72]$_DFFE_PP_/CLK``
+shift   FF      ``s_axil_aclk``  ``u_axil_regs.s_axil_rdata[17]$_SDFFE_PP0P_/CLK``
+======  ======  ===============  ==========================================================
+
 The timing models state what the block itself needs at its pins. Setup and
 hold count from the clock edge at the pin, so the insertion delay shows in
 them. A negative setup lets data arrive after the edge. The figures are the
-first entries of the tables, at the smallest transition and load (views-3,
-mode ``func``).
+first entries of the tables, at the smallest transition and load (release
+views, mode ``func``).
 
 =============================  ======================  ======================
 inputs                         SS setup / hold (ps)    FF setup / hold (ps)
 =============================  ======================  ======================
-``s_axis_*``                   -13.2 / 308.2           -18.2 / 186.7
-``m_axis_tready``              -55.6 / 248.1           -47.0 / 161.3
-``rst_n``                      -164.3 / 263.2          -104.7 / 161.4
-``s_axil_*``                   59.3 / 292.4            25.8 / 187.3
-``scan_in[6:0]``               -140.9 / 294.2          -82.5 / 180.0
-``scan_in[7]``                 -154.1 / 239.6          -113.4 / 164.8
+``s_axis_*``                   -17.6 / 305.6           -19.8 / 185.6
+``m_axis_tready``              -51.8 / 240.1           -45.5 / 157.6
+``rst_n``                      -162.3 / 261.1          -103.3 / 160.0
+``s_axil_*``                   59.6 / 289.6            25.0 / 186.5
+``scan_in[6:0]``               -137.8 / 290.3          -81.0 / 176.7
+``scan_in[7]``                 -154.1 / 238.5          -113.2 / 164.3
 =============================  ======================  ======================
 
 =============================  ============================  ============================
 outputs                        SS clock to output (ps)       FF clock to output (ps)
 =============================  ============================  ============================
-``s_axis_tready``              523.9 to 548.0                299.0 to 311.6
-``m_axis_*``                   442.6 to 531.1                268.1 to 311.7
-``s_axil_*``                   444.6 to 799.4                270.4 to 416.9
-``scan_out[6:0]``              443.1 to 489.0                258.3 to 289.9
-``scan_out[7]``                444.4 to 460.4                272.3 to 281.4
+``s_axis_tready``              509.8 to 534.2                293.4 to 305.9
+``m_axis_*``                   432.6 to 524.3                263.5 to 309.1
+``s_axil_*``                   438.5 to 792.2                267.3 to 414.5
+``scan_out[6:0]``              438.5 to 485.1                256.6 to 289.0
+``scan_out[7]``                440.2 to 456.1                270.2 to 279.5
 =============================  ============================  ============================
 
-For example, the slowest register output at SS leaves the pin 799.4 ps after
-the ``s_axil_aclk`` edge at the pin, which leaves the top 580 ps of the
-1,379.2 ps cycle.
+For example, the slowest register output at SS leaves the pin 792.2 ps
+after the ``s_axil_aclk`` edge at the pin, which leaves the top 587 ps of
+the 1,379.2 ps cycle.
 
 The two byte-address bits ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``
 are not decoded and have no arcs. ``scan_en`` has none either, because both
@@ -164,12 +199,25 @@ modes hold it by case analysis.
 Scan
 ----
 
-Full scan uses eight chains of SDFH flops. Chains 0 to 6 run on ``clk`` from
-``scan_in[0:6]`` to ``scan_out[0:6]`` with 4,288 or 4,289 flops each, and
-chain 7 runs on ``s_axil_aclk`` from ``scan_in[7]`` to ``scan_out[7]`` with
-233 flops (route-3). Within a chain the flops follow the leaves of the clock
-tree, so that most scan hops stay on one leaf. No chain crosses clocks. The chains invert, because SDFH
-has only QN.
+Full scan uses eight chains of SDFH flops, 30,253 in all (release-1.0,
+``scripts/check_floorplan.tcl``).
+
+=======  ===============  ===================  ==================  ===============
+chain    clock            in                   out                 flops
+=======  ===============  ===================  ==================  ===============
+0 to 6   ``clk``          ``scan_in[0:6]``     ``scan_out[0:6]``   4,288 or 4,289
+7        ``s_axil_aclk``  ``scan_in[7]``       ``scan_out[7]``     233
+=======  ===============  ===================  ==================  ===============
+
+Chains 0, 2 and 4 have 4,288 flops and chains 1, 3, 5 and 6 have 4,289.
+Within a chain the flops follow the leaves of the clock tree, so that most
+scan hops stay on one leaf. No chain crosses clocks. SDFH has only ``QN``, so
+every flop inverts, and the buffers and inverters in the chains add an even
+number of inversions. Chains 0, 2 and 4 therefore deliver the shifted data
+true at ``scan_out`` and chains 1, 3, 5, 6 and 7 inverted. The scan shift
+simulation of the final netlist (``make scan-shift-final``, release
+checkout) shifts a pattern through every chain and compares every bit with
+this parity.
 
 ``scan_en`` is 0 in mode ``func`` and 1 in mode ``shift``, where both clocks
 run at 10 ns. Sign-off never times it, so the chip should treat it as a
@@ -181,25 +229,29 @@ Power
 -----
 
 The block has one supply, ``VDD``, and its ground ``VSS``. Power enters
-through bump sites on a 40 um array that starts at (20, 20) um, the lower
-left corner of the bounding box being the origin. VDD and VSS alternate along
-each column and between neighbouring columns, in a checkerboard, and the
-site at (20, 20) um is VDD. Of the 77 sites inside the bounding box, 12 lie
-over the notch and belong to the neighbour, and 65 (33 VDD, 32 VSS) land on
-the block (bump list of the route-2 layout). Each site lands on its net's
-M7 bundle, seven wires of 0.544 um under each bump column. The LEF's ``VDD``
-and ``VSS`` pins are exactly these bundles, 77 shapes a net, and carry no
-other shape.
+through bump sites on a 40 um array that starts at (20, 20) um. VDD and VSS
+alternate along each column and between neighbouring columns, in a
+checkerboard, and the site at (20, 20) um is VDD. Of the 77 sites inside the
+bounding box, 12 lie over the notch and belong to the neighbour, and 65
+(33 VDD, 32 VSS) land on the block. Each site lands on its net's M7 bundle,
+seven wires of 0.544 um under each bump column. The LEF's ``VDD`` and
+``VSS`` pins are exactly these bundles, 77 shapes a net, and carry no other
+shape. The IR-drop maps and the worst spots are in the summary.
 
 =====================================  ======================  ===============
 figure                                 value                   source
 =====================================  ======================  ===============
 VDD at SS / TT / FF                    0.63 / 0.70 / 0.77 V    kit's Liberty
-power at the bench workload, typical   357 mW, 290 mW of it    run full-4
+power at the bench workload, typical   357 mW, 290 mW of it    release-1.0
                                        in the 36 SRAMs
-static IR drop, VDD / VSS              2.19% / 2.32%, limit    run full-4
-                                       3%
+                                       (estimate)
+static IR drop, VDD / VSS              2.19% / 2.32%, limit    release-1.0
+                                       3% (estimate)
 =====================================  ======================  ===============
+
+The block's drop uses most of the 3% limit. In a hierarchy the limit is
+shared between the levels, so the chip's grid above the bumps has what is
+left.
 
 Hand-off views
 --------------
@@ -207,12 +259,14 @@ Hand-off views
 ``make views`` writes the views from the final layout of the flow into
 ``build/views/``, and ``make views VIEWS_FROM=DIR`` from another folder that
 holds ``6_final.def``, ``6_final.gds`` and ``6_final.v``. It ends with the
-views check. The whole run took about a minute on four threads (views-2).
+views check. The views must be written again after any change to the
+layout. ``make signoff`` writes them as one of its steps.
 
 =====================================  ==================================================
 file                                   contents
 =====================================  ==================================================
-``dasyure_fpn.gds``                    the layout, a copy of ``6_final.gds``
+``dasyure_fpn.gds``                    the layout on M1 to M7, a copy of
+                                       ``6_final.gds``
 ``dasyure_fpn.v``                      the netlist, a copy of ``6_final.v``, without the
                                        physical-only cells
 ``dasyure_fpn.pg.v``                   the netlist with ``VDD`` and ``VSS`` and every
@@ -225,28 +279,39 @@ file                                   contents
 ``dasyure_fpn_shift_FF.lib``
 ``dasyure_fpn_SS.spef``,               extracted parasitics of the routed block
 ``dasyure_fpn_FF.spef``
-``dasyure_fpn_func.sdc``,              the block's own constraints, copies of
-``dasyure_fpn_shift.sdc``              ``constraints/``
+``dasyure_fpn_func_SS.sdc``,           the block's constraints for each mode and corner,
+``dasyure_fpn_func_FF.sdc``,           as the timer wrote them on the routed layout
+``dasyure_fpn_shift_SS.sdc``,
+``dasyure_fpn_shift_FF.sdc``
 =====================================  ==================================================
 
-Each model is written in a session of its own, so that no other corner's
-delays enter it, with the corner's parasitics and its mode's SDC without the
-``set_driving_cell`` lines, so that no driver on the clock port enters its
-arcs. Things to know when using them:
+A top reads the abstract and, for each corner, that corner's model. For a
+flat run of the chip the block's netlist is read with the corner's SPEF
+(``read_spef -path`` with the instance name), and the block's SDC of the
+mode and corner serves to time the block alone or to compare the top's
+budgets with it. Its reference pins are leaf pins of the block, so inside a
+top they take the instance name in front.
+
+Each model and each SDC is written in a session of its own, so that no other
+corner's delays enter it. The models are written from the mode's SDC
+without the ``set_driving_cell`` lines, so that no driver on the clock port
+enters their arcs. Things to know when using them:
 
 - The models carry no on-chip-variation derate. Sign-off derates the block
   by 5%, and the SRAMs by 10%, so the top should derate the block's cell as
-  it does its own paths.
-- The shift models hold the same arcs as the functional ones. Apart from
-  the clocks' pulse-width and period checks they differ by at most 0.27 ps
-  (views-3), so holding ``scan_en`` at 0 or 1 removes no arc.
+  it does its own paths. The SDCs keep the derates.
+- The SRAM has a typical view only, so its arcs at SS and FF, and every
+  figure of the models that passes through an SRAM, are estimates.
+- The shift models hold the same arcs as the functional ones, so holding
+  ``scan_en`` at 0 or 1 removes no arc.
 - The kit has one set of extraction rules, so the SS and FF parasitics hold
   the same resistance and capacitance. A file is written for each corner so
   that the top can read each corner's own.
 - The model's area is the L's, 103,132.986 um2, not the bounding box's.
-- The SDCs source the sign-off command's SDC procedures
-  (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``. A top that reads them
-  needs those procedures, or a reference pin of its own.
+- The SPEF files are extracted as sign-off extracts the layout, and on the
+  release layout they are byte-identical to sign-off's apart from the
+  header. The hand-off SDCs of mode ``func`` then give the same slack as
+  the project's SDCs with sign-off's parasitics.
 
 ``scripts/check_views.py`` checks every port of the netlist's top module in the
 LEF and each model, with its direction and bus width, the LEF's size and each
@@ -254,8 +319,50 @@ model's area against the DEF's die, obstructions on M1 to M7 that cover the L
 and leave the notch open, no geometry on any other layer, supply pins on the
 DEF's M7 bundles, every pin shape against the DEF, the clock ports, setup and
 hold arcs on every input that the SDC budgets, and delay arcs on every output.
-It does not check the GDS, the netlist with supplies or the SPEF, and it does
-not compare the models' numbers with sign-off.
+It fails a view that sources a file, calls ``at_mean_arrival`` or names a
+path of the machine it was written on, in the SDCs, the LEF, the models, the
+netlists and the SPEF files. It does not check the GDS, and it does not
+compare the models' numbers with sign-off.
+
+Derived technology
+------------------
+
+The cost-down stepping has no M8 or M9, so the block is built on a copy of
+the kit's platform that ``scripts/derive_tech.tcl`` writes into
+``build/platform/asap7_m7`` (``make tech``). The kit itself is only read.
+The script removes M8 and M9 and every via above M7, which is V7 (M7 to M8),
+V8 (M8 to M9) and V9 (M9 to the pad layer). V9 goes too because it is a via
+above M7, and because once M9 is gone a V9 layer left in the LEF would sit
+on M7 with no via defined, and the router then refuses the whole technology.
+The pad layer stays.
+
+=================================  ==================================================
+file of the platform               what is removed
+=================================  ==================================================
+technology LEF                     the layers V7, M8, V8, M9 and V9, the vias
+                                   ``VIA78``, ``VIA89`` and ``VIA9Pad``, and the via
+                                   rules ``M8_M7``, ``M9_M8`` and ``Pad_M9``
+``setRC.tcl``                      the two lines that set M8 and M9 resistance
+``openRoad/make_tracks.tcl``       the two lines that make M8 and M9 tracks
+KLayout technology                 GDS layers 75, 80, 85, 90 and 95 from the layer
+                                   map and the connectivity
+KLayout layer properties           the 19 entries of those layers
+=================================  ==================================================
+
+Everything else is copied unchanged, line for line. The ``openlane/``
+folder, which holds another flow's settings with M8 and M9 routing, is left
+out, and the DRC deck keeps its M8 and M9 rules, which check empty layers.
+
+``scripts/check_tech`` holds the derived technology LEF to this. It fails if
+the LEF defines or names any removed layer, if it lacks any other layer of
+the kit's LEF, or if any statement outside the removed layers and their vias
+differs from the kit's, line for line and in the kit's order. The derived
+LEF passes with 156 statements as in the kit. Its bad inputs are the kit's
+own LEF, a derived LEF without the pad layer and one with a single M7
+spacing changed (``make case-tech-kit case-tech-no-pad
+case-tech-m7-spacing``), and each fails for its own reason.
+``scripts/check_gds_layers.py`` then finds no object on GDS layers 75 to 95
+in the final GDS.
 
 Open items
 ----------
@@ -263,9 +370,6 @@ Open items
 These are the open items of the block as the README lists them, and the
 limits of the views.
 
-- The block's drop is 2.19% and 2.32% of the 3% limit. In a hierarchy the
-  limit is shared between the levels, so the chip's grid above the bumps
-  has about 0.7 points left (full-4).
 - ``LANES = 4`` is built in the RTL and simulated, and placed on the 8-lane
   outline, but it was not routed or signed off. The views are of the 8-lane
   block.
@@ -276,8 +380,6 @@ limits of the views.
 - The equivalence checker gives no answer on a gate changed in the blend's
   write-back beat counter, a listed miss. A register-paired comparison with
   open tools finds that gate and passes the routed netlist (mutants-2).
-- Hold at the block's sign-off has 1.4 ps left at the fast corner
-  (full-4). The flow keeps 5 ps of hold margin against its own extraction,
-  which covers its difference from sign-off at 99% of the ends.
-- ``make views`` writes the views from whatever layout the build holds, so
-  they must be written again after any change to the layout.
+- Hold at the block's sign-off has 1.4 ps left at the fast corner. The
+  flow keeps 5 ps of hold margin against its own extraction, which covers its
+  difference from sign-off at 99% of the ends.

@@ -9,7 +9,8 @@ timer on estimated parasitics. Area is the standard-cell area without the
 
 From route-1 on, timing is the sign-off command's, on extracted wires with
 propagated clocks, and ``runs/signoff.csv`` holds the main figures of the
-last whole sign-off, written by the command itself (``--record``, run full-3).
+last whole sign-off, written by the command itself (``--record``, the
+``make signoff`` of run release-1.0).
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,23 @@ last whole sign-off, written by the command itself (``--record``, run full-3).
      - n/a
      - n/a
      - n/a
+   * - :doc:`release-trial <release-1.0>`
+     - afe2d23
+     - GDS from a clean checkout, ``make signoff`` and the release run (SIGNOFF PASS)
+     - +9.1 sign-off (SS)
+     - 0
+     - +1.4 sign-off (FF)
+     - 263 first global route
+     - 0
+     - 17,788 routed
+     - 87,921
+   * - :doc:`release-1.0 <release-1.0>`
+     - 5fb93b1
+     - GDS from a clean checkout, ``make signoff`` and the release run (SIGNOFF PASS)
+     - +9.1 sign-off (SS)
+     - 0
+     - +1.4 sign-off (FF)
+     - 263 first global route
+     - 0
+     - 17,788 routed
+     - 87,921

@@ -1,0 +1,267 @@
+Dasyure-FPN timing, IR and track-usage summary
+==============================================
+
+This is the sign-off summary of release 1.0 of Dasyure-FPN, the flat
+8-lane block on ASAP7 with routing on M1 to M7. Every figure comes from run
+release-1.0, the release sign-off (``signoff run signoff/dasyure_fpn.toml
+--release``) of the layout that ``make signoff`` built from a clean checkout
+of commit 5fb93b1, unless the table names another source. That layout is
+byte-identical to route-3's. ``make summary`` reads the run's folder and
+writes the worst paths by group, the grid's share of the tracks on each
+layer and the drop maps (``scripts/summary.mk``).
+
+The SRAM, ``fakeram_256x128``, has a typical view only. Its timing arcs at SS
+and FF and its power are therefore estimates, and so is every figure marked
+*estimate* below: paths into or out of an SRAM, the power and the IR drop.
+
+Timing
+------
+
+Sign-off times both modes at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C)
+with the extracted parasitics of the routed layout, propagated clocks, 5%
+derates (10% on the SRAMs), 20 ps of setup and 8 ps of hold uncertainty.
+No endpoint has negative slack, so the total negative slack is 0 in every
+mode and at every corner. The timer checks 130,608 endpoints, of which none
+is excepted.
+
+======  ======  ==================  ==========  ======================================
+mode    corner  setup WNS (ps)      TNS (ps)    worst hold (ps)
+======  ======  ==================  ==========  ======================================
+func    SS      +9.1                0           +6.9
+func    TT      +108.0              0           +4.4
+func    FF      +153.1              0           +1.4
+shift   SS      +6,559.2            0           +6.9
+shift   TT      +6,674.2            0           +4.4
+shift   FF      +6,737.1            0           +1.4
+======  ======  ==================  ==========  ======================================
+
+The binding setup path at SS runs inside a blend lane's divider, from
+``u_blend.g_lane[2].u_lane.g_gain_step[0].g_carry.remainder[0]`` to
+``g_gain_step[1].g_carry.remainder[13]`` of the same lane. The worst hold
+path at FF is a scan hop from ``u_drift.total_low[10]`` to the scan input of
+``u_line_buffer.slot_write_data[0][102]``, which the scan flop's library
+times in both modes. The shift mode's hold paths and slacks equal the
+functional mode's, because the library puts no condition on the scan flop's
+arcs.
+
+The tables below give the three worst paths of each group in the functional
+mode (port inputs, port outputs, paths into and out of the SRAMs, and
+register to register)
+mode, setup at SS and hold at FF, as ``make summary`` times them on the
+run's own layout and parasitics with the project's constraints. Its worst
+setup and hold slack equal the sign-off's. Slack is in ps, and the names
+leave out the ``$_DFF_P_`` suffixes of the register names.
+
+===============  ======  ======================================================  ====================================================
+group            slack   start                                                   end
+===============  ======  ======================================================  ====================================================
+port inputs      +20.3   ``m_axis_tready``                                       ``u_stream_out.filled[2]``
+port inputs      +20.6   ``m_axis_tready``                                       ``u_stream_out.filled[5]``
+port inputs      +21.6   ``m_axis_tready``                                       ``u_stream_out.filled[1]``
+port outputs     +96.4   ``u_stream_out.head[85]``                               ``m_axis_tdata[85]``
+port outputs     +97.4   ``u_stream_out.head[89]``                               ``m_axis_tdata[89]``
+port outputs     +104.7  ``u_stream_out.head[84]``                               ``m_axis_tdata[84]``
+into SRAM        +32.2   ``u_column_stats.read_register[1][2][1]``               ``g_bank[1].g_quarter[2].u_sram`` ``wd_in[16]``
+into SRAM        +35.2   ``u_column_stats.read_register[0][3][111]``             ``g_bank[0].g_quarter[3].u_sram`` ``wd_in[123]``
+into SRAM        +35.2   ``u_column_stats.read_register[0][0][9]``               ``g_bank[0].g_quarter[3].u_sram`` ``wd_in[28]``
+out of SRAM      +144.7  ``u_offset_store.g_quarter[3].u_variance_sram``         ``u_offset_store.variance_read_data[108]``
+                         ``rd_out[108]``
+out of SRAM      +146.7  same SRAM, ``rd_out[98]``                               ``u_offset_store.variance_read_data[98]``
+out of SRAM      +154.8  same SRAM, ``rd_out[111]``                              ``u_offset_store.variance_read_data[111]``
+reg. to reg.     +9.1    ``u_blend.g_lane[2].u_lane.g_gain_step[0]``             ``g_gain_step[1].g_carry.remainder[13]``
+                         ``.g_carry.remainder[0]``
+reg. to reg.     +16.0   ``u_blend.g_lane[4].u_lane.g_gain_step[6]``             ``u_blend.g_lane[4].u_lane.gain_mean_low_14[11]``
+                         ``.quotient[2]``
+reg. to reg.     +16.1   ``u_blend.g_lane[1].u_lane.g_gain_step[6]``             ``u_blend.g_lane[1].u_lane``
+                         ``.quotient[5]``                                        ``.gain_variance_high_14[17]``
+===============  ======  ======================================================  ====================================================
+
+Setup in mode ``func`` at SS (release-1.0, ``make summary``). The SRAM rows
+are estimates.
+
+===============  ======  ======================================================  ====================================================
+group            slack   start                                                   end
+===============  ======  ======================================================  ====================================================
+port inputs      +3.0    ``s_axis_tdata[98]``                                    ``u_stream_in.in_data[98]``
+port inputs      +3.5    ``s_axis_tdata[95]``                                    ``u_stream_in.in_data[95]``
+port inputs      +3.8    ``s_axis_tdata[70]``                                    ``u_stream_in.in_data[70]``
+port outputs     +62.3   ``u_residual_filter.sum_highpass[7][1]``                ``scan_out[1]``
+port outputs     +62.7   ``u_axil_regs.s_axil_rvalid``                           ``s_axil_rvalid``
+port outputs     +65.4   ``u_axil_regs.write_ready``                             ``scan_out[7]``
+into SRAM        +11.3   ``u_line_buffer.slot_write_data[1][40]``                ``g_slot[1].g_quarter[2].u_sram`` ``wd_in[40]``
+into SRAM        +11.6   ``u_line_buffer.slot_write_data[4][4]``                 ``g_slot[4].g_quarter[3].u_sram`` ``wd_in[4]``
+into SRAM        +11.7   ``u_line_buffer.slot_write_data[4][38]``                ``g_slot[4].g_quarter[2].u_sram`` ``wd_in[38]``
+out of SRAM      +123.4  ``u_line_buffer.g_slot[0].g_quarter[0].u_sram``         ``u_line_buffer.read_register[0][0][18]``
+                         ``rd_out[18]``
+out of SRAM      +125.3  same SRAM, ``rd_out[48]``                               ``u_line_buffer.read_register[0][0][48]``
+out of SRAM      +126.0  same SRAM, ``rd_out[52]``                               ``u_line_buffer.read_register[0][0][52]``
+reg. to reg.     +1.4    ``u_drift.total_low[10]``                               ``u_line_buffer.slot_write_data[0][102]``
+                                                                                 (scan input)
+reg. to reg.     +1.8    ``u_correction.est_offset[39]``                         ``u_line_buffer.in_offset[39]``
+reg. to reg.     +1.9    ``u_line_buffer.window_inner[108]``                     ``u_gradient_gate.lane_sample[7][5][10]``
+===============  ======  ======================================================  ====================================================
+
+Hold in mode ``func`` at FF (release-1.0, ``make summary``). The SRAM rows
+are estimates.
+
+The worst of each group at the other corner, in ps:
+
+===============  ==================  ==================
+group            setup at FF         hold at SS
+===============  ==================  ==================
+port inputs      +153.1              +6.9
+port outputs     +200.2              +117.5
+into SRAM        +283.9              +61.9
+out of SRAM      +257.9              +97.6
+reg. to reg.     +257.9              +12.4
+===============  ==================  ==================
+
+``make summary`` does not time the shift mode by group. With ``scan_en``
+held at 1, the open timer that it runs passes no clock edge through a clock
+gate, so the registers behind the gates would be left untimed. The shift
+mode's figures in the first table are the sign-off's, which times those
+registers.
+
+Clock trees
+-----------
+
+Each clock has its own tree from its pin. The insertion delay is from the clock pin to the
+register and SRAM clock pins, for a rising edge with no transition at the
+pin, as the release views' timing models state it (``min_clock_tree_path``
+and ``max_clock_tree_path``). The mean is the sign-off's mean arrival at the
+registers, from which the port budgets count. Port skew is the largest
+distance of a register on a port path from that mean, against sign-off's
+bound of 5% of the period.
+
+===============  ======  ==============  =========  ================
+clock            corner  insertion (ps)  mean (ps)  port skew (ps)
+===============  ======  ==============  =========  ================
+``clk``          SS      262.5 to 365.4  334.4      27.2 (limit 34.5)
+``clk``          TT                      251.5      23.2
+``clk``          FF      157.6 to 231.8  205.2      21.2
+``s_axil_aclk``  SS      324.5 to 344.7  338.2      4.7 (limit 69.0)
+``s_axil_aclk``  TT                      257.7      2.9
+``s_axil_aclk``  FF      201.2 to 215.5  210.3      4.5
+===============  ======  ==============  =========  ================
+
+Sign-off's skew figure for the registers (``clock_skew_ns``) is 47.8 ps. The largest slew at a register clock pin is 47.6 ps at
+TT, against sign-off's limit of 60 ps there. At every pin of the trees, the
+buffers' and clock gates' pins included, the project's own check
+(``make own-clock-slew``) measures at most 67.3 ps at SS, 60.7 ps at TT and
+58.3 ps at FF against the constraints' 70 ps, with the same figures in both
+modes (``make signoff`` of the release checkout).
+
+IR drop
+-------
+
+Sign-off solves the static drop of each rail with the power of the bench's
+sustained workload at TT (0.70 V), and with every bump site of the rail as
+an ideal source. The drop is an *estimate*, because the SRAMs' power is.
+
+======  ===========  =======  ================================================
+rail    drop         limit    worst spot (x, y in um)
+======  ===========  =======  ================================================
+VDD     2.19%        3%       15.3 mV at ``clkbuf_leaf_23_clk`` (418.7, 177.1),
+        15.3 mV                at the notch's lower edge
+VSS     2.32%        3%       16.2 mV at the SRAM
+        16.2 mV               ``u_column_stats.g_bank[0].g_quarter[0]``
+                              (8.4, 42.2), at the left edge
+======  ===========  =======  ================================================
+
+The maps show the largest drop of the pins in each 3 um square, from blue
+(none) through yellow to red (the rail's worst). An SRAM is one point in the
+voltage file, so its area is blue. The worst squares besides those above lie
+at (273 to 276, 48) um and (429, 135) um on VDD, and at (408, 0),
+(321 to 324, 39) and (27, 0) um on VSS, between 15.1 and 15.7 mV.
+
+.. image:: ../runs/release-1.0/ir_VDD.png
+   :alt: VDD drop map of release 1.0
+
+.. image:: ../runs/release-1.0/ir_VSS.png
+   :alt: VSS drop map of release 1.0
+
+Power enters at 65 bump sites of the 40 um array, 33 on VDD and 32 on VSS.
+Each is a source on every M7 wire of its net's bundle at the site's height,
+231 points for VDD and 220 for VSS. The floorplan notes list the sites.
+
+=========================================  ============  ==================================
+power at the workload, TT                  mW            note
+=========================================  ============  ==================================
+36 SRAMs                                   289.9         8.05 mW each, *estimate*
+registers                                  37.8
+combinational cells                        15.2
+clock network                              13.8
+total                                      356.6         *estimate*, of which 4.9 mW is the
+                                                         cells' leakage
+=========================================  ============  ==================================
+
+Each SRAM is charged the power that its typical Liberty view gives at the
+workload's activity, about 4 mW, plus the 4 mW that the locked limits add to
+every macro (``macro_mw``). The specification assumes 4 mW for a line-buffer
+or statistics macro and 2 mW for an offset macro, so the charge is a bound
+above it, and the grid meets 3% under that bound.
+
+Track usage
+-----------
+
+The grid's share of each layer is the share of the track length inside the
+L that a minimum-width signal wire cannot use, because a supply wire or its
+spacing covers it (``scripts/grid_tracks.tcl``, which ``make summary`` runs
+on the run's layout). The specification limits M6 and M7 only. Signal wire
+length and vias are the sign-off's figures.
+
+=====  =================  ==========  =====================
+layer  grid share         limit       signal wire (um)
+=====  =================  ==========  =====================
+M1     5.6%                           0
+M2     6.0%                           115,352
+M3     0.0%                           308,386
+M4     0.0%                           179,684
+M5     41.8%                          242,750
+M6     18.8%              20%         263,514
+M7     24.8%              25%         169,631
+all                                   1,279,317
+=====  =================  ==========  =====================
+
+M1 and M2 carry the followpin rails, which the SRAMs interrupt. M5 carries
+the straps over the SRAMs and most of the grid's current, so the grid takes
+two fifths of it. The signal nets use 1,034,890 vias. The router ended with
+0 violations, and sign-off finds 0 opens and 0 shorts on the 111,150 signal
+nets.
+
+Cells and area
+--------------
+
+=========================================  ====================  ===================================
+figure                                     value                 source
+=========================================  ====================  ===================================
+synthesized cells                          87,921                release-1.0
+standard cells in the layout               100,825               release-1.0
+SLVT share                                 12.17% (12,273),      ``scripts/check_slvt.py``,
+                                           limit 35%             release checkout
+SRAM macros                                36                    release-1.0
+hold buffers                               3,016 (361 on scan    ``make hold-report``, route-3,
+                                           inputs, 1,459 on      the same layout
+                                           functional data,
+                                           1,196 on SRAM
+                                           inputs)
+cell area, without the SRAMs               17,788 um2            release-1.0
+SRAM area                                  50,561 um2            release-1.0
+utilization over the L, placed             66.2%                 ``scripts/check_floorplan.tcl``,
+                                                                 release checkout
+bounding box                               119,929 um2, limit    release-1.0
+                                           119,930
+=========================================  ====================  ===================================
+
+Not run or not judged
+---------------------
+
+- The sign-off's DRC deck ran on 247 of the die's 1,232 windows, which the
+  command draws, and its 392,258 markers lie in 14 rules that stock blocks
+  break too, which it does not judge.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device, with the SRAMs taken as their LEF
+  pins.
+- The workload's activity comes from a simulation without cell delays, so
+  glitch power is left out.
+- The shift mode is not timed by group, for the reason given under Timing.
