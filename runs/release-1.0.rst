@@ -77,12 +77,18 @@ Release runs
 run                commit    ``make signoff``                     ``signoff run ... --release``
 =================  ========  ===================================  ===========================================
 release-trial      afe2d23   9 passed, 0 failed, 75 min           SIGNOFF PASS, 29 passed, 58 min
-release-1.0        5fb93b1   9 passed, 0 failed, @M2@ min           @R2@
+release-1.0        5fb93b1   9 passed, 0 failed, 93 min           SIGNOFF PASS, 29 passed, 63 min
 =================  ========  ===================================  ===========================================
 
 The release run's last lines (release-1.0)::
 
-@LINES@
+  PASS  slack        36 of 36 items passed, 1363 s
+  PASS  ir           2 of 2 items passed, 2901 s
+  PASS  mutants      2 of 2 items passed, 3592 s
+  PASS  drc          3 of 3 items passed, 3746 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dasyure_fpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every check of the command passed. ``record`` compared the run's main
 figures with ``runs/signoff.csv``, which the ``make signoff`` of the same
@@ -92,15 +98,22 @@ nothing to judge: no ECO is frozen, the kit has no antenna rules, no view is
 committed, the block has no hardened partition and no project fault is
 listed.
 
+CI ran on a clean clone of the documents commit 2873461 that followed the
+release commit, with an empty ``HOME``: ``.ci/run`` ended with 8 passed, 0
+failed in 30 minutes (run ci-7). ``make check-cases`` ran every bad input
+of the own checks on the release commit's scripts: 46 passed, 0 failed.
+
 The ``make signoff`` steps were the technology and its check, the layout,
 the early sign-off on the placed design, the own checks (GDS layers, SLVT
 share, floorplan and scan, grid track share, clock-path slew at SS, TT and
 FF in both modes), the four-state and scan shift simulations of the final
 netlist, the equivalence proof of the final netlist, the views with their
 check (27 passed) and the sign-off. ``make summary`` then timed the paths by
-group, measured the grid's share of every layer and drew the drop maps from
-the release run's folder (``runs/release-1.0/ir_VDD.png``,
-``ir_VSS.png``).
+group, measured the grid's share of every layer and drew the drop maps
+(``runs/release-1.0/ir_VDD.png``, ``ir_VSS.png``) from the folder of that
+``make signoff``'s sign-off run, whose layout, parasitics and voltage files
+are byte-identical to the release run's. It gave the same files from the
+release-trial run.
 
 Figures
 -------

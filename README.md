@@ -107,8 +107,9 @@ placed design, the floorplan and scan check, the routed checks
 opens, router DRC and slack, each failing unless `signoff/pending` lists
 it) and the equivalence proof on the final netlist. Each step's output is
 in `build/ci/`, and the run ends with a line `N passed, N failed`. On a
-clean clone of commit 87209d8 with an empty `HOME`, `.ci/run` ended with
-8 passed, 0 failed in 25 minutes, the testbench lane taking 23 (run ci-6).
+clean clone of commit 2873461 with an empty `HOME`, `.ci/run` ended with
+8 passed, 0 failed in 30 minutes, the testbench lane and the routed checks
+taking 25 minutes each (run ci-7).
 
 The other steps run outside CI:
 
