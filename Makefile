@@ -20,9 +20,16 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 
+# Release 1.1 ECO on the 1.0 layout
+include scripts/eco.mk
+include tools/eco.mk
+
 # Register-paired equivalence and mutant proofs, with open tools
 include scripts/equiv_paired.mk
 include scripts/formal/proofs.mk
+
+# Saturating clipped-sample count on the module by itself
+include scripts/formal/clip_count.mk
 
 # Hand-off views: their files and check, then the commands that write them
 include scripts/views.mk

@@ -145,6 +145,8 @@ offset   name            fields (reset value)
                          saturates
 0x04C    ``DRIFT``       [15:0] the drift ``d``, sign-extended to 32 bits
 0x050    ``ID``          0x4650_4E31
+0x054    ``CLIPPED``     clipped output samples of the last complete frame (see
+                         the specification), 32 bits, saturates; from release 1.1
 =======  ==============  ============================================================
 
 Fields read back as written. Unused bits read 0 and ignore writes. The core

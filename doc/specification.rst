@@ -79,6 +79,52 @@ The output beat carries the input beat's ``tuser`` and ``tlast``. With
 ``m_axis_tready`` high a beat accepted at clock edge E0 completes its output
 transfer at edge E5, a latency of 5 cycles.
 
+Clipped samples
+~~~~~~~~~~~~~~~
+
+From release 1.1 the block counts the output samples whose correction was
+clipped, so that firmware can see offsets or a black level that drive the
+output into its rails. A sample is clipped when ``x - a`` is below 0 or above
+16,383, that is when ``out`` differs from ``x - a``. With ``CORRECT`` at 0,
+``a`` is 0 and no sample is clipped, so such a frame counts 0.
+
+The count covers the beats of one frame: from the ``tuser`` beat that opens it
+to the ``tlast`` beat that closes it on its configured last line (see "Frame
+control"). A geometry error does not end a frame, so a frame with errors is
+counted like any other, with the ``tuser`` beat of a ``START_ERROR`` and the
+beats of lines of the wrong length included. Beats in idle, that is
+``OUTSIDE_ERROR`` beats and lines after the close, are corrected but not
+counted.
+
+When a frame closes, its total goes to ``CLIPPED`` and the next count starts
+from zero. Both the running count and ``CLIPPED`` stop at 0xFFFF_FFFF, which
+then reads as "at least". A frame of the largest geometry, 8,192 by 16,383
+samples, has fewer than 2^28 samples, so only lines whose ``tlast`` comes far
+too late or never can take a frame's count that far.
+
+=========================================  ======================================
+event                                      ``CLIPPED``
+=========================================  ======================================
+closing beat accepted at edge E0           new total from edge E0 + 5
+read accepted at edge E0 + 5 or earlier    previous total (a read in the cycle of
+                                           the update returns the old value)
+read accepted at edge E0 + 6 or later      new total
+``rst_n`` asserted                         0 from the second ``clk`` edge of the
+                                           reset; the frame in progress is lost
+                                           and the register holds 0 until the
+                                           first frame after the reset closes
+``s_axil_aresetn`` alone                   unchanged; the frame in progress runs
+                                           on and is published when it closes
+=========================================  ======================================
+
+A read is accepted on the ``s_axil_aclk`` edge on which ``s_axil_arvalid`` and
+``s_axil_arready`` are both high. Since ``s_axil_aclk`` has an edge at every
+second ``clk`` edge, the total becomes readable either on the edge after the
+update or two edges after it, that is one or two ``clk`` cycles after the
+closing beat's output transfer at E5. The count takes two stages after E3
+because the clipped flags of the eight samples are registered beside their
+lanes before they are added.
+
 Pipeline
 ~~~~~~~~
 
@@ -408,7 +454,9 @@ module                   function
 ``fpn_column_stats``     statistics read-modify-write, clearing
 ``fpn_blend``            frame-end blend per lane
 ``fpn_offset_store``     offset and variance macros, their ports
-``fpn_correction``       dither, subtract and saturate
+``fpn_correction``       dither, subtract and saturate, clipped samples
+                         per beat
+``fpn_clip_count``       clipped samples of a frame, ``CLIPPED`` (release 1.1)
 ``fpn_drift``            sum of the new offsets and the division by ``W``
 ``fpn_stream_out``       output FIFO, credit return
 ``fpn_axil_regs``        AXI4-Lite slave, setting and status registers

@@ -1,0 +1,305 @@
+# Clock leaves and scan chains for the ECO's new flops
+#
+# Each new flop takes the ungated clk leaf of its nearest old flop, at most four
+# new sinks a leaf since each one slows its leaf, and goes into the clk chain right behind an old flop on
+# that leaf, so that its scan hop stays inside one leaf. The cut points
+# between the seven clk chains then move so that the chains end within one
+# flop of each other; chain 7 runs on s_axil_aclk and takes none. Chains keep
+# their ports and end flops.
+
+set block [ord::get_db_block]
+set new_flops [concat $eco_flops $spare_flops]
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}
+}
+
+# Root of a clock net through buffers and inverters; "gated" behind a clock gate
+proc eco_clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [eco_driver $net]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return gated
+    }
+    if { ![eco_is_buffer $inst] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Old flops on ungated clk leaves, binned by place
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {round(10.0 * $dbu)}]
+set bins [dict create]
+set leaf_sinks [dict create]
+set leaf_added [dict create]
+set leaf_limit 4
+set leaf_roots [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0 } {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  set name [$leaf getName]
+  if { ![dict exists $leaf_roots $name] } {
+    dict set leaf_roots $name [eco_clock_root $leaf]
+  }
+  if { [dict get $leaf_roots $name] ne "clk" } {
+    continue
+  }
+  dict incr leaf_sinks $name
+  dict set leaf_added $name 0
+  lassign [$inst getLocation] x y
+  dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+}
+
+proc eco_nearest_flops {x y count} {
+  set found {}
+  set bx [expr {$x / $::bin}]
+  set by [expr {$y / $::bin}]
+  for {set radius 0} {$radius < 60 && [llength $found] < $count} {incr radius} {
+    for {set i [expr {$bx - $radius}]} {$i <= $bx + $radius} {incr i} {
+      for {set j [expr {$by - $radius}]} {$j <= $by + $radius} {incr j} {
+        if { abs($i - $bx) != $radius && abs($j - $by) != $radius } {
+          continue
+        }
+        if { [dict exists $::bins "$i,$j"] } {
+          lappend found {*}[dict get $::bins "$i,$j"]
+        }
+      }
+    }
+  }
+  set keyed {}
+  foreach inst $found {
+    lassign [$inst getLocation] fx fy
+    lappend keyed [list [expr {abs($fx - $x) + abs($fy - $y)}] $inst]
+  }
+  set nearest {}
+  foreach item [lrange [lsort -integer -index 0 $keyed] 0 [expr {$count - 1}]] {
+    lappend nearest [lindex $item 1]
+  }
+  return $nearest
+}
+
+# Chains as they stand: order, successor and the net into each scan input
+proc eco_next_flop {net depth} {
+  if { $depth > 16 } {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" } {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [eco_is_buffer $inst] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output != "NULL" } {
+        set next [eco_next_flop $output [expr {$depth + 1}]]
+        if { $next != "NULL" } {
+          return $next
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+proc eco_chain_source {port} {
+  set net [[$::block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 8 && $net != "NULL"} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" } {
+        return $net
+      }
+      if { [$iterm isInputSignal] && [eco_is_buffer [$iterm getInst]] } {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  utl::error FLW 830 "ECO: no scan input behind $port."
+}
+
+set clk_chains {0 1 2 3 4 5 6}
+set chain_of [dict create]
+set bodies [dict create]
+set chain_ends [dict create]
+set hop_net [dict create]
+foreach chain $clk_chains {
+  set source [eco_chain_source "scan_in\[$chain\]"]
+  set inst [eco_next_flop $source 0]
+  dict set hop_net "source $chain" [[$inst findITerm SI] getNet]
+  set body {}
+  while { $inst != "NULL" } {
+    dict set chain_of [$inst getName] $chain
+    set next [eco_next_flop [[$inst findITerm QN] getNet] 0]
+    if { $next != "NULL" } {
+      lappend body [$inst getName]
+      dict set hop_net [$inst getName] [[$next findITerm SI] getNet]
+    } else {
+      dict set chain_ends $chain [$inst getName]
+    }
+    set inst $next
+  }
+  dict set bodies $chain $body
+}
+
+# Leaves, and a place behind an old flop on the same leaf
+set keyed {}
+foreach inst $new_flops {
+  lassign [$inst getLocation] x y
+  set stripe [expr {$y / round(20.0 * $dbu)}]
+  lappend keyed [list $stripe [expr {$stripe % 2 ? -$x : $x}] $inst]
+}
+set behind [dict create]
+set hops_in_leaf 0
+foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  set inst [lindex $item 2]
+  lassign [$inst getLocation] x y
+  set nearest [eco_nearest_flops $x $y 12]
+  if { [llength $nearest] == 0 } {
+    utl::error FLW 832 "ECO: no clk flop near [$inst getName]."
+  }
+
+  # the nearest flop's leaf, unless the ECO has given it four sinks already
+  set leaf ""
+  foreach flop $nearest {
+    set name [[[$flop findITerm CLK] getNet] getName]
+    if { [dict get $leaf_added $name] < $leaf_limit } {
+      set leaf $name
+      break
+    }
+  }
+  if { $leaf eq "" } {
+    foreach flop [eco_nearest_flops $x $y 400] {
+      set name [[[$flop findITerm CLK] getNet] getName]
+      if { [dict get $leaf_added $name] < $leaf_limit } {
+        set leaf $name
+        break
+      }
+    }
+  }
+  if { $leaf eq "" } {
+    utl::error FLW 834 "ECO: every leaf near [$inst getName] has $leaf_limit new sinks."
+  }
+  [$inst findITerm CLK] connect [$block findNet $leaf]
+  dict incr leaf_sinks $leaf
+  dict incr leaf_added $leaf
+
+  # nearest chained flop on that leaf, else the nearest chained flop; chain
+  # ends keep their place at the scan outputs
+  set previous NULL
+  foreach flop $nearest {
+    set name [$flop getName]
+    if { ![dict exists $chain_of $name] || [lsearch -exact [dict values $chain_ends] $name] >= 0 } {
+      continue
+    }
+    if { [[[$flop findITerm CLK] getNet] getName] eq $leaf } {
+      set previous $flop
+      incr hops_in_leaf
+      break
+    }
+    if { $previous == "NULL" } {
+      set previous $flop
+    }
+  }
+  if { $previous == "NULL" } {
+    utl::error FLW 833 "ECO: no chain place near [$inst getName]."
+  }
+  dict lappend behind [$previous getName] [$inst getName]
+  dict set chain_of [$inst getName] [dict get $chain_of [$previous getName]]
+  [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
+  if { [[$inst findITerm QN] getNet] == "NULL" } {
+    [$inst findITerm QN] connect [odb::dbNet_create $block "[$inst getName]_qn"]
+  }
+}
+
+# New order of each chain's body
+foreach chain $clk_chains {
+  set body {}
+  foreach name [dict get $bodies $chain] {
+    lappend body $name
+    if { [dict exists $behind $name] } {
+      lappend body {*}[dict get $behind $name]
+    }
+  }
+  dict set bodies $chain $body
+}
+
+# Cut points move along the serpentine order until the seven chains end
+# within one flop of each other: a chain over its share hands its last flops
+# to the head of the next chain, one under it takes the next chain's first.
+set total 0
+foreach chain $clk_chains {
+  incr total [expr {[llength [dict get $bodies $chain]] + 1}]
+}
+set share [expr {$total / 7}]
+set extra [expr {$total % 7}]
+for {set index 0} {$index < 6} {incr index} {
+  set chain [lindex $clk_chains $index]
+  set following [lindex $clk_chains [expr {$index + 1}]]
+  set target [expr {$share - 1 + ($index < $extra ? 1 : 0)}]
+  set body [dict get $bodies $chain]
+  set next_body [dict get $bodies $following]
+  set surplus [expr {[llength $body] - $target}]
+  if { $surplus > 0 } {
+    set next_body [concat [lrange $body end-[expr {$surplus - 1}] end] $next_body]
+    set body [lrange $body 0 end-$surplus]
+  } elseif { $surplus < 0 } {
+    set body [concat $body [lrange $next_body 0 [expr {-$surplus - 1}]]]
+    set next_body [lrange $next_body [expr {-$surplus}] end]
+  }
+  dict set bodies $chain $body
+  dict set bodies $following $next_body
+}
+
+# Stitch: the flop behind each scan output takes that output's old hop net,
+# buffers and all; a new flop's output is its own QN net
+set rewired 0
+set report {}
+foreach chain $clk_chains {
+  set previous "source $chain"
+  foreach name [concat [dict get $bodies $chain] [list [dict get $chain_ends $chain]]] {
+    set inst [$block findInst $name]
+    if { [dict exists $hop_net $previous] } {
+      set net [dict get $hop_net $previous]
+    } else {
+      set net [[[$block findInst $previous] findITerm QN] getNet]
+    }
+    set scan_input [$inst findITerm SI]
+    if { [$scan_input getNet] != $net } {
+      if { [$scan_input getNet] != "NULL" } {
+        $scan_input disconnect
+      }
+      $scan_input connect $net
+      incr rewired
+    }
+    set previous $name
+  }
+  lappend report "$chain:[expr {[llength [dict get $bodies $chain]] + 1}]"
+}
+puts "ECO: clk chains now [join $report { }], $hops_in_leaf of [llength $new_flops] new flops behind a flop of their leaf, $rewired scan inputs rewired"

@@ -1,0 +1,163 @@
+# Spare cell groups for metal-only fixes
+#
+# A group is the block's scan flop and a few gates of each common kind, all
+# LVT, with every input on the group's TIELO and every output open. Groups sit
+# on a grid over the rows, at a finer pitch over the units that late changes
+# are likeliest to reach (doc/floorplan.rst derives both pitches). The spare
+# flops are stitched into the clk chains with the ECO's own flops.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set spare_group {
+  flop    SDFHx1_ASAP7_75t_L
+  nand2_0 NAND2x1_ASAP7_75t_L
+  nand2_1 NAND2x1_ASAP7_75t_L
+  nor2_0  NOR2x1_ASAP7_75t_L
+  nor2_1  NOR2x1_ASAP7_75t_L
+  inv_0   INVx1_ASAP7_75t_L
+  inv_1   INVx1_ASAP7_75t_L
+  buf     BUFx2_ASAP7_75t_L
+  aoi21   AOI21x1_ASAP7_75t_L
+  oai21   OAI21x1_ASAP7_75t_L
+  xor2    XOR2x1_ASAP7_75t_L
+  tiehi   TIEHIx1_ASAP7_75t_L
+  tielo   TIELOx1_ASAP7_75t_L
+}
+set sparse_pitch [expr {round(20.0 * $dbu)}]
+set dense_pitch [expr {round(10.0 * $dbu)}]
+set dense_units {u_axil_regs. u_clip_count. u_correction. u_stream_out.}
+
+# Dense areas: the middle 80% of each unit's cells in x and in y
+proc spare_percentile {values fraction} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+set unit_x [dict create]
+set unit_y [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach unit $dense_units {
+    if { [string first $unit $name] == 0 } {
+      lassign [$inst getLocation] x y
+      dict lappend unit_x $unit $x
+      dict lappend unit_y $unit $y
+    }
+  }
+}
+set dense_boxes {}
+foreach unit $dense_units {
+  if { ![dict exists $unit_x $unit] } {
+    utl::error FLW 820 "ECO: no cells of $unit for the spare grid."
+  }
+  set xs [dict get $unit_x $unit]
+  set ys [dict get $unit_y $unit]
+  lappend dense_boxes [list [spare_percentile $xs 0.1] [spare_percentile $ys 0.1] \
+                           [spare_percentile $xs 0.9] [spare_percentile $ys 0.9]]
+}
+
+proc spare_in_dense {x y} {
+  foreach box $::dense_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A site is a grid point in a row with room for a group either side, away
+# from macros
+set margin [expr {round(4.0 * $dbu)}]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+proc spare_site_ok {x y} {
+  foreach box $::macros {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      return 0
+    }
+  }
+  foreach row $::rows {
+    lassign $row x0 y0 x1 y1
+    if { $y >= $y0 && $y < $y1 && $x >= $x0 + $::margin && $x <= $x1 - $::margin } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set die [$block getDieArea]
+set sites {}
+for {set y [expr {[$die yMin] + $sparse_pitch / 2}]} {$y < [$die yMax]} {incr y $sparse_pitch} {
+  for {set x [expr {[$die xMin] + $sparse_pitch / 2}]} {$x < [$die xMax]} {incr x $sparse_pitch} {
+    if { ![spare_in_dense $x $y] && [spare_site_ok $x $y] } {
+      lappend sites [list $x $y]
+    }
+  }
+}
+set dense_sites 0
+for {set y [expr {[$die yMin] + $dense_pitch / 2}]} {$y < [$die yMax]} {incr y $dense_pitch} {
+  for {set x [expr {[$die xMin] + $dense_pitch / 2}]} {$x < [$die xMax]} {incr x $dense_pitch} {
+    if { [spare_in_dense $x $y] && [spare_site_ok $x $y] } {
+      lappend sites [list $x $y]
+      incr dense_sites
+    }
+  }
+}
+
+# Groups, each in one row centred on its site
+set spare_cells {}
+set spare_flops {}
+set group_index 0
+foreach site $sites {
+  lassign $site x y
+  set prefix [format "spare_%03d" $group_index]
+  set width 0
+  foreach {role master} $spare_group {
+    incr width [[$db findMaster $master] getWidth]
+  }
+  set left [expr {$x - $width / 2}]
+  set tie [odb::dbNet_create $block "${prefix}_tie"]
+  set members {}
+  foreach {role master} $spare_group {
+    set library_cell [$db findMaster $master]
+    set inst [odb::dbInst_create $block $library_cell "${prefix}_$role"]
+    $inst setLocation $left $y
+    incr left [$library_cell getWidth]
+    lappend members $inst
+    lappend spare_cells $inst
+  }
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    if { [string match TIELO* $master] } {
+      [$inst findITerm L] connect $tie
+      continue
+    }
+    if { [string match SDFH* $master] } {
+      [$inst findITerm D] connect $tie
+      lappend spare_flops $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect $tie
+      }
+    }
+  }
+  incr group_index
+}
+
+puts "ECO: [llength $sites] spare groups ($dense_sites on the dense grid), [llength $spare_cells] spare cells"

@@ -1,0 +1,47 @@
+# Dasyure-FPN release 1.1: the CLIPPED register as an ECO on the 1.0 layout,
+# with spare cells. The limits are 1.0's; the design is the patched copy of
+# the RTL and testbench that make applies from eco/.
+include = ["signoff/dasyure_fpn.limits.toml", "signoff/dasyure_fpn.power.toml", "signoff/dasyure_fpn.coverage.toml"]
+design = "eco/design.json"
+
+# Both clocks come from one PLL with their rising edges aligned, so paths
+# between them are timed as synchronous and are no crossings.
+related_clocks = [["clk", "s_axil_aclk"]]
+
+[files]
+synth = "build/eco/synth/dasyure_fpn.synth.v"
+def = "build/flow/results/asap7/dasyure_fpn/eco/6_final.def"
+gds = "build/flow/results/asap7/dasyure_fpn/eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Derived technology without M8, M9 and the vias above M7 (scripts/derive_tech.tcl), then the cells and the SRAM
+[platform]
+lef = [
+    "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+    "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    "build/platform/asap7_m7/lef/fakeram_256x128.lef",
+]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after placement; the ECO stitches its own flops and the spare flops into the clk chains"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the two byte-address bits are not decoded"
