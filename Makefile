@@ -41,17 +41,29 @@ include scripts/checks.mk
 # Figures of the timing, IR and track-usage summary
 include scripts/summary.mk
 
-.PHONY: all tech lint bench early check-floorplan routed ci regression signoff signoff-run fourstate-final scan-shift-final clean
+.PHONY: all tech lint bench bench-1.0 early check-floorplan check-floorplan-1.0 routed routed-1.0 ci regression \
+        signoff signoff-run signoff-1.0 signoff-run-1.0 fourstate-final scan-shift-final fourstate-eco scan-shift-eco \
+        own-checks-eco views-eco eco-route-check clean
 
-all: layout
+all: eco-layout
 
 tech: platform
 	scripts/check_tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
+# Release 1.1 is the ECO on the 1.0 layout (ECO_CONFIG); release 1.0 keeps its
+# own configuration and targets (CONFIG, the *-1.0 targets).
+ECO_CONFIG = signoff/dasyure_fpn_eco.toml
+ECO_DEF    = $(ECO_RESULTS)/6_final.def
+ECO_V      = $(ECO_RESULTS)/6_final.v
+
 # testbench, mutants, coverage, design rules and the lock, on RTL only
-bench:
+bench: eco-src
 	signoff lock
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(NUM_CORES)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(NUM_CORES)
+
+bench-1.0:
+	signoff lock
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench-1.0 -j $(NUM_CORES)
 
 # The placed database goes out as DEF for the sign-off command and OpenROAD.
 $(RESULTS)/3_place.odb: place
@@ -59,26 +71,37 @@ $(RESULTS)/3_place.odb: place
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(NUM_CORES)
 
-check-floorplan: $(PLACED_DEF)
+# Floorplan and scan targets: on the ECO's layout, and on 1.0's placement
+check-floorplan: eco-layout
+	DESIGN_DEF=$(ECO_DEF) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-1.0: $(PLACED_DEF)
 	DESIGN_DEF=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The routed layout's constraints, macros, supplies, wiring and slack,
 # judged by the sign-off command; a miss fails unless signoff/pending lists it.
 ROUTED_CHECKS = constrained,sdc,exceptions,macros,grid,routing,slack
 
-routed: layout
+eco-route-check:
+	scripts/check_router_log.sh build/flow/logs/asap7/dasyure_fpn/$(ECO_VARIANT)/6_0_eco.log signoff/pending \
+	  dasyure_fpn_eco
+
+routed: eco-layout eco-route-check
+	signoff run $(ECO_CONFIG) --only $(ROUTED_CHECKS),frozen --out build/signoff/routed -j $(NUM_CORES)
+
+routed-1.0: layout
 	scripts/check_router_log.sh build/flow/logs/asap7/dasyure_fpn/base/5_2_route.log signoff/pending
-	signoff run $(CONFIG) --only $(ROUTED_CHECKS) --out build/signoff/routed -j $(NUM_CORES)
+	signoff run $(CONFIG) --only $(ROUTED_CHECKS) --out build/signoff/routed-1.0 -j $(NUM_CORES)
 
 # CI: the testbench lane and the layout lane side by side (scripts/ci.sh)
 ci:
 	scripts/ci.sh
 
 # Tests beyond CI: the 4-lane build, the bad inputs of the own checks, the
-# simulations, the equivalence checks and the mutant proofs. Every step runs, so that one
-# failure does not hide the next.
+# simulations, the equivalence checks and the mutant and counter proofs.
+# Every step runs, so that one failure does not hide the next.
 REGRESSION_STEPS = bench-lanes4 bench-lanes8 bench-lanes4-cases check-cases sim-cases equiv-case \
-                   mutant-proofs mutant-proof-cases equiv-paired-cases
+                   mutant-proofs mutant-proof-cases equiv-paired-cases clip-count-proof clip-count-proof-case
 
 regression:
 	@passed=0; failed=0; \
@@ -90,24 +113,52 @@ regression:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Netlist simulations on the final layout
+# Netlist simulations on the final layouts
 fourstate-final: layout
 	$(MAKE) --no-print-directory fourstate NETLIST=$(FINAL_V)
 
 scan-shift-final: layout
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_V)
 
-# The whole sign-off: the layout from scratch, the project's own checks and
-# the sign-off command. Every step runs; the command runs last.
-SIGNOFF_STEPS = tech layout $(PLACED_DEF) own-checks fourstate-final scan-shift-final equiv-final views signoff-run
+fourstate-eco: eco-layout
+	$(MAKE) --no-print-directory fourstate NETLIST=$(ECO_V)
+
+scan-shift-eco: eco-layout
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_V)
+
+# Own checks and hand-off views of the ECO's layout
+own-checks-eco: eco-layout
+	$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) CASES_DEF=$(ECO_DEF) CHECKS_WORK=build/checks-eco
+
+views-eco: eco-layout
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_RESULTS) VIEWS_DIR=build/views-eco
+
+# The whole sign-off: release 1.0's layout from scratch, the ECO on it, the
+# project's own checks on the ECO's layout and the sign-off command on the
+# ECO's configuration. Every step runs; the command runs last.
+SIGNOFF_STEPS = tech layout $(PLACED_DEF) eco-synth eco-layout eco-route-check own-checks-eco fourstate-eco \
+                scan-shift-eco equiv-eco views-eco signoff-run
 
 # The command writes the run's figures to runs/signoff.csv.
 signoff-run:
-	signoff run $(CONFIG) -j $(NUM_CORES) --record
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --record
 
 signoff:
+	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS)"
+
+# Release 1.0 alone, as it was signed off
+SIGNOFF_STEPS_1.0 = tech layout $(PLACED_DEF) own-checks fourstate-final scan-shift-final equiv-final views signoff-run-1.0
+
+signoff-run-1.0:
+	signoff run $(CONFIG) -j $(NUM_CORES) --out build/signoff/dasyure_fpn
+
+signoff-1.0:
+	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS_1.0)"
+
+.PHONY: signoff-steps
+signoff-steps:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "SIGNOFF STEP PASS $$step"; \
 	  else failed=$$((failed + 1)); echo "SIGNOFF STEP FAIL $$step"; fi; \
@@ -116,4 +167,4 @@ signoff:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/views
+	rm -rf build/synth build/flow build/signoff build/views build/views-eco build/eco

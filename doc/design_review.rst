@@ -197,3 +197,89 @@ Second reading
      - The dither index is ``(y + c) mod 64``, so thresholds step along the
        line and each column still averages exactly over 64 lines.
      - ``test=dither``: line means of a +-0.5 DN set
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1 (``CLIPPED`` as an ECO on the 1.0 layout, with spare
+cells) was read the same way, side by side with the requirements and the 1.0
+design. The findings are E1 to E7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The 1.0 testbench lists 0x054 among the unmapped addresses and expects
+       SLVERR there, and its mapped-register list and random picks stop at
+       word 20, while ``CLIPPED`` at word 21 answers OKAY. Its register run
+       fails on the patched RTL.
+     - high
+     - The 1.0 testbench stays as it is and passes on the 1.0 RTL. The ECO's
+       testbench patch changes only what the new register makes wrong, each
+       change with its reason.
+     - ``test=registers`` on both RTLs: ``make bench-1.0`` and ``make bench``
+   * - E2
+     - The routed 1.0 layout has a filler in every free site (162,696), so a
+       search for free sites finds none, and removing fillers would show as
+       removed cells in a frozen placement.
+     - high
+     - The ECO takes the fillers out, places the new cells, and puts back
+       every filler that no new cell covers under its own name. The gaps are
+       filled anew. The number removed is bounded in the ECO's goals.
+     - Run eco-1: the ECO's frozen check and the before-and-after cell counts
+   * - E3
+     - The clk chains may differ by one flop (4,288 and 4,289), the ECO adds
+       82 registers and 85 spare flops, and both scan scripts fail a scan
+       flop on no chain or with SE off ``scan_en``.
+     - high
+     - New and spare flops are stitched into the clk chains behind a flop of
+       their own clock leaf, with SE on ``scan_en`` and the spares' D tied,
+       and the cut points between chains move until the seven chains end
+       within one flop of each other. Chain 7 takes none.
+     - Run eco-1: the floorplan and scan check on the ECO's layout
+       (4,313 and 4,312 flops) and the scan shift simulation of its netlist
+   * - E4
+     - A new clock sink slows its leaf and raises its slew, which moves every
+       path on that leaf. 1.0 has +1.4 ps of hold at FF and 67.3 ps of
+       clock-path slew against 70.
+     - medium
+     - At most four new sinks go on one leaf. The ECO's repair covers every
+       end that misses after the edit, and hold, slew and the clock-path
+       slew check run over the whole design at every corner afterwards.
+     - Run eco-1: the ECO configuration's timing checks and the clock-path
+       slew check at SS, TT and FF in both modes
+   * - E5
+     - CI took 30 minutes with both lanes at 25, and the plan adds a
+       synthesis, the ECO stage, routed checks and a second equivalence
+       proof.
+     - medium
+     - The routed checks and the equivalence proof run on the ECO's layout
+       only, and the patched synthesis runs in the testbench lane.
+     - CI time recorded on a clean clone (README)
+   * - E6
+     - The bench already has the twelve runs that the sign-off allows and may
+       not reach inside the design, and saturating the 32-bit count takes
+       over 5 x 10^8 clipped beats in one frame.
+     - medium
+     - The checks of ``CLIPPED`` join the register, error, reset and dither
+       runs. The saturation is proved on ``fpn_clip_count`` alone, and a
+       mutant of its guard that the bench misses stays listed with that
+       proof.
+     - ``make clip-count-proof`` and ``make clip-count-proof-case`` (run
+       clip-count-proof); the mutants of the ECO's bench run
+   * - E7
+     - An ``[[allow]]`` for the spares would name nothing, since the
+       structure check raises no finding for tied inputs and open outputs,
+       and an allowance that matches nothing fails.
+     - medium
+     - No ``[[allow]]`` is written for the spares. The spare flops are
+       stitched, so both scan scripts hold them to the same rules as every
+       other flop.
+     - Run eco-1: the structure check of the ECO configuration passes with
+       the spares and no new allowance

@@ -287,6 +287,58 @@ hold repair after the tree runs twice: in the functional mode with
 hold-4). Elsewhere ``scan_en`` is timed from its port, so that the repairs
 keep its buffer tree within the slew limit.
 
+Release 1.1 ECO and spare cells
+-------------------------------
+
+Release 1.1 is an ECO on the routed 1.0 layout (``scripts/eco``), so the
+outline, macros, pins, grid and every 1.0 cell keep their places. The 1.0
+layout has a filler in every free site. The ECO takes them out, places the
+new cells with every 1.0 cell locked, and puts each filler back under its own
+name unless a new cell now covers it. The gaps that the new cells leave are
+filled anew (``ECO_FILL_*``).
+
+New cells start between the pins they connect to, with the 1.0 pins weighted
+four times, and the router's placer makes the places legal. A tap on a 1.0
+register goes through a buffer beside that register, because the register's
+own loads can lie 50 um off already (``e2_data`` feeds a subtractor in the
+middle of the correction band) and a second long wire on its weak output cost
+36 ps on the subtractor's path in a first trial. The new flops take the clock
+leaf of their nearest 1.0 flop, at most four a leaf, and go into the clk
+chains behind a flop of their leaf. The chains' cut points then move along
+the leaf order until the seven clk chains end within one flop of each other.
+A moved cut point hands the old hop net to the new neighbour, buffers and
+all, so no hold buffer is left without a load. A new hop longer than 10 um
+that starts on a register's functional output gets a buffer there.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups make later fixes possible in metal alone. A group holds the
+block's scan flop, two NAND2, two NOR2, two inverters, a buffer, an AOI21, an
+OAI21, an XOR2, a TIEHI and a TIELO, all LVT (5.1 um of row, 1.37 um2). The
+TIELO drives every input of the group and the flop's D. The gates' outputs
+are open, and the gates and their tie net are kept from repair. The spare flop
+is stitched into a clk chain with ``SE`` on ``scan_en`` and its clock on a
+leaf like any new flop, so full scan holds and neither scan script needs an
+exception. A spare flop on a leaf adds 0.6 fF to a leaf of about 20 fF, which
+the four-a-leaf rule and the clock-path slew check cover. A flop with its clock
+tied would be an unclocked register, which the sign-off's constraint check
+fails.
+
+A fix that uses a spare adds a detour from the path to the spare and back.
+With the platform's signal wire (32 ohm and 0.17 fF per um) and an x1 driver
+of about 4 kohm, a detour of ``2d`` costs ``4 kohm x 0.17 fF x 2d + 0.5 x 32
+ohm x 0.17 fF x (2d)^2``. On a square grid of pitch ``p`` a spare lies at most
+``d = p`` away along the wires. The register file and status, the correction
+and the output stage, where late changes are likeliest and paths run closest
+to the 690 ps period, get ``p = 10`` um, a detour of at most 15 ps (2% of the
+period). Elsewhere ``p = 20`` um costs at most 32 ps (5%). The dense areas
+are the middle 80% in x and y of each of those units' cells, found by query.
+Sites on the grid must lie in a row and 4 um clear of a macro. This gives 85
+groups, 33 of them on the dense grid, and 1,105 cells, 1.1% of the standard
+cells (run eco-1). Each cell goes to the free sites nearest its group's
+point, at most 2 um off.
+
 Checks
 ------
 
@@ -300,7 +352,9 @@ check            rule
 ===============  ==============================================================
 outline          an L with the notch at the upper right, 1.6:1, notch 0.4 W x
                  0.35 H, each within 2%
-utilization      cells, taps and macros over the L's core, 62% +- 5 points
+utilization      cells, taps and macros over the L's core, 62% +- 5 points,
+                 judged on a placed design; on a routed one (with fillers)
+                 the figure is printed only
 keepout          no instance, row, pin, supply wire or routed wire in the notch
 pins             each pin on its edge (the notch's within 0.2 um of it) and on
                  M1 to M7; ``clk`` and ``rst_n`` within 10% of the middle of

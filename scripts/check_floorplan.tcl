@@ -213,20 +213,32 @@ set core_area [expr {([$die dx] * double($lower_top - $row_bottom)
                       + ($notch_x - [$die xMin]) * double($row_top - $lower_top)) / $dbu / $dbu}]
 set cell_area 0.0
 set macro_area 0.0
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if { $type == "BLOCK" } {
     set macro_area [expr {$macro_area + $area}]
-  } elseif { [string match CORE* $type] && $type != "CORE_SPACER" } {
+  } elseif { $type == "CORE_SPACER" } {
+    incr fillers
+  } elseif { [string match CORE* $type] } {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-report [expr {abs($utilization - $utilization_target) <= $utilization_band}] utilization \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, L core %.0f um2; target %.0f%% +- %.0f)" \
-     $utilization $cell_area $macro_area $core_area $utilization_target $utilization_band]
+set utilization_detail [format "%.1f%% (cells with taps and ties %.0f um2, macros %.0f um2, L core %.0f um2" \
+  $utilization $cell_area $macro_area $core_area]
+
+# The target is the starting utilization, a figure of the placement. A
+# routed layout (one with fillers) has the tree, hold buffers and any ECO on
+# top, so its figure is given but judged on the placed design only.
+if { $fillers == 0 } {
+  report [expr {abs($utilization - $utilization_target) <= $utilization_band}] utilization \
+    "$utilization_detail; target [format %.0f $utilization_target]% +- [format %.0f $utilization_band])"
+} else {
+  puts "NOTE utilization: $utilization_detail), routed layout with $fillers fillers: not judged, the placed design is"
+}
 
 # Keep-outs: nothing of ours in the notch
 set intruders {}

@@ -1,10 +1,11 @@
 #!/bin/bash
 # Router DRC count from the detailed-routing log; a count above zero fails
 # unless signoff/pending lists the routing check.
-# usage: check_router_log.sh ROUTE_LOG PENDING
+# usage: check_router_log.sh ROUTE_LOG PENDING [NAME]
 set -uo pipefail
 log=$1
 pending=$2
+name=${3:-dasyure_fpn}
 
 if [ ! -r "$log" ]; then
   echo "FAIL router log $log is missing"
@@ -20,7 +21,7 @@ if [ "$count" -eq 0 ]; then
   echo "PASS router DRC violations 0 ($log)"
   exit 0
 fi
-if grep -qE '^dasyure_fpn:routing[[:space:]]' "$pending" 2>/dev/null; then
+if grep -qE "^$name:routing[[:space:]]" "$pending" 2>/dev/null; then
   echo "PASS router DRC violations $count, listed in $pending"
   exit 0
 fi

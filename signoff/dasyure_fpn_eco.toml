@@ -45,3 +45,17 @@ reason = "the flow swaps every flop for a scan flop after the floorplan and stit
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "registers are 32-bit words on word addresses, so the two byte-address bits are not decoded"
+
+# The ECO starts from release 1.0's routed layout. It adds cells and changes
+# connections, so the netlist and its logic differ, and the new cells stand
+# on base layers that were filler before; those three kinds are not kept.
+# The ECO removes no start cell but fillers under new cells, which the
+# placement keep does not count (an except for them matches nothing); the
+# goal cells_removed bounds them instead.
+[frozen]
+start = "build/flow/results/asap7/dasyure_fpn/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_stream_in.e1_frame*", "u_stream_in.e1_close*", "u_correction.e2_frame*", "u_correction.e2_close*",
+          "u_correction.e3_clip_flags*", "u_correction.e3_frame_close*", "u_correction.e4_clipped*", "u_correction.e4_close*",
+          "u_clip_count.*", "spare_*_flop"]
+reason = "the ECO's registers and the spare flops are new sinks of the clock tree"

@@ -97,6 +97,24 @@ proc eco_patched_register {base bit} {
   return [eco_register $name]
 }
 
+# A tap on a register output goes through a buffer beside the register, so
+# that the register, whose other loads may lie far off already, drives one
+# short wire more rather than the wire to the patch logic.
+set tap_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set tap_cells {}
+proc eco_tap {register} {
+  set output [eco_pin_net $register QN]
+  set index [llength $::tap_cells]
+  set buffer [odb::dbInst_create $::block $::tap_buffer "eco1_tap_$index"]
+  set net [odb::dbNet_create $::block "eco1_tap_net_$index"]
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm Y] connect $net
+  lassign [$register getLocation] x y
+  $buffer setLocation $x $y
+  lappend ::tap_cells $buffer
+  return $net
+}
+
 # Input ports to existing nets
 set port_nets [dict create]
 foreach {port direction} $patch_ports {
@@ -109,10 +127,10 @@ foreach {port direction} $patch_ports {
     if { $bit ne "" } {
       append name "\[$bit\]"
     }
-    dict set port_nets $port [eco_pin_net [eco_register $name] QN]
+    dict set port_nets $port [eco_tap [eco_register $name]]
   } elseif { $base eq "e2_adjust_n" } {
     set name "u_correction.e2_adjust\[[expr {$bit / 12}]\]\[[expr {$bit % 12}]\]"
-    dict set port_nets $port [eco_pin_net [eco_register $name] QN]
+    dict set port_nets $port [eco_tap [eco_register $name]]
   } elseif { [string match s_axil_* $base] } {
     dict set port_nets $port [eco_port_input $port]
   } elseif { [regexp {^(.*)_1v0$} $base -> patched] } {
@@ -168,4 +186,4 @@ foreach {port direction} $patch_ports {
   $data connect [eco_net $port]
 }
 
-puts "ECO: [llength $eco_cells] patch cells, [llength $eco_flops] of them scan flops"
+puts "ECO: [llength $eco_cells] patch cells, [llength $eco_flops] of them scan flops, and [llength $tap_cells] tap buffers"

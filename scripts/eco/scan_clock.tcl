@@ -1,7 +1,7 @@
 # Clock leaves and scan chains for the ECO's new flops
 #
-# Each new flop takes the ungated clk leaf of its nearest old flop, at most four
-# new sinks a leaf since each one slows its leaf, and goes into the clk chain right behind an old flop on
+# Each new flop takes an ungated clk leaf near it (see below), since each new
+# sink slows its leaf, and goes into the clk chain right behind an old flop on
 # that leaf, so that its scan hop stays inside one leaf. The cut points
 # between the seven clk chains then move so that the chains end within one
 # flop of each other; chain 7 runs on s_axil_aclk and takes none. Chains keep
@@ -185,26 +185,51 @@ foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     utl::error FLW 832 "ECO: no clk flop near [$inst getName]."
   }
 
-  # the nearest flop's leaf, unless the ECO has given it four sinks already
+  # An ECO flop takes the nearest flop's leaf, unless the ECO has given that
+  # leaf four sinks already. A spare flop takes the leaf whose buffer is
+  # nearest to its group's point, each new sink already on a leaf counting as
+  # 20 um more, and moves to the free sites beside that buffer. A group point between macros can lie tens of um from
+  # any sink, and a sink that far out broke the clock-path slew limit.
   set leaf ""
-  foreach flop $nearest {
-    set name [[[$flop findITerm CLK] getNet] getName]
-    if { [dict get $leaf_added $name] < $leaf_limit } {
-      set leaf $name
-      break
-    }
-  }
-  if { $leaf eq "" } {
-    foreach flop [eco_nearest_flops $x $y 400] {
+  if { [lsearch -exact $spare_flops $inst] < 0 } {
+    foreach flop [concat $nearest [eco_nearest_flops $x $y 400]] {
       set name [[[$flop findITerm CLK] getNet] getName]
       if { [dict get $leaf_added $name] < $leaf_limit } {
         set leaf $name
         break
       }
     }
+  } else {
+    set best -1
+    foreach flop [eco_nearest_flops $x $y 1000] {
+      set name [[[$flop findITerm CLK] getNet] getName]
+      if { [dict get $leaf_added $name] >= $leaf_limit } {
+        continue
+      }
+      lassign [[[eco_driver [$block findNet $name]] getInst] getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y) + [dict get $leaf_added $name] * 20 * $dbu}]
+      if { $best < 0 || $distance < $best } {
+        set best $distance
+        set leaf $name
+        set driver_x $dx
+        set driver_y $dy
+      }
+    }
+    if { $leaf ne "" } {
+      lassign [spare_free_place $driver_x $driver_y [[$inst getMaster] getWidth]] cost row place
+      lassign [lindex $row_boxes $row] x0 y0 x1 y1 site_width orient
+      $inst setPlacementStatus PLACED
+      $inst setOrient $orient
+      $inst setLocation $place $y0
+      $inst setPlacementStatus LOCKED
+      dict lappend occupied $row [list $place [expr {$place + [[$inst getMaster] getWidth]}]]
+      set x $place
+      set y $y0
+      set nearest [eco_nearest_flops $x $y 12]
+    }
   }
   if { $leaf eq "" } {
-    utl::error FLW 834 "ECO: every leaf near [$inst getName] has $leaf_limit new sinks."
+    utl::error FLW 834 "ECO: no clk leaf with room near [$inst getName]."
   }
   [$inst findITerm CLK] connect [$block findNet $leaf]
   dict incr leaf_sinks $leaf
@@ -277,6 +302,31 @@ for {set index 0} {$index < 6} {incr index} {
   dict set bodies $following $next_body
 }
 
+# A new hop that leaves a flop's QN net for a flop more than 10 um off gets a
+# buffer beside the driving flop, since that net may carry a functional path
+# that the long scan wire would slow.
+set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set scan_buffers {}
+proc eco_scan_hop {net load} {
+  set driver [eco_driver $net]
+  if { $driver == "NULL" || [$driver getMTerm] == "NULL" || [[$driver getMTerm] getName] ne "QN" } {
+    return $net
+  }
+  lassign [[$driver getInst] getLocation] x0 y0
+  lassign [$load getLocation] x1 y1
+  if { abs($x1 - $x0) + abs($y1 - $y0) <= 10 * $::dbu } {
+    return $net
+  }
+  set index [llength $::scan_buffers]
+  set buffer [odb::dbInst_create $::block $::scan_buffer "eco1_scan_$index"]
+  set hop [odb::dbNet_create $::block "eco1_scan_net_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $hop
+  $buffer setLocation $x0 $y0
+  lappend ::scan_buffers $buffer
+  return $hop
+}
+
 # Stitch: the flop behind each scan output takes that output's old hop net,
 # buffers and all; a new flop's output is its own QN net
 set rewired 0
@@ -295,6 +345,7 @@ foreach chain $clk_chains {
       if { [$scan_input getNet] != "NULL" } {
         $scan_input disconnect
       }
+      set net [eco_scan_hop $net $inst]
       $scan_input connect $net
       incr rewired
     }
@@ -302,4 +353,4 @@ foreach chain $clk_chains {
   }
   lappend report "$chain:[expr {[llength [dict get $bodies $chain]] + 1}]"
 }
-puts "ECO: clk chains now [join $report { }], $hops_in_leaf of [llength $new_flops] new flops behind a flop of their leaf, $rewired scan inputs rewired"
+puts "ECO: clk chains now [join $report { }], $hops_in_leaf of [llength $new_flops] new flops behind a flop of their leaf, $rewired scan inputs rewired, [llength $scan_buffers] of them through a buffer"

@@ -118,25 +118,93 @@ for {set y [expr {[$die yMin] + $dense_pitch / 2}]} {$y < [$die yMax]} {incr y $
   }
 }
 
-# Groups, each in one row centred on its site
+# Free sites by row. Spare cells are put into them here, each on the nearest
+# free sites to its group's point, and then locked and kept from repair, so
+# that the router neither spreads a group nor rebuilds its tie net.
+set row_boxes {}
+set rows_at [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_at [$box yMin] [llength $row_boxes]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
+}
+set eco_new [dict create]
+foreach inst $eco_cells {
+  dict set eco_new [$inst getName] 1
+}
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if { [dict exists $eco_new [$inst getName]] || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { ![dict exists $rows_at [$box yMin]] } {
+    continue
+  }
+  foreach index [dict get $rows_at [$box yMin]] {
+    lassign [lindex $row_boxes $index] x0 y0 x1
+    if { [$box xMin] < $x1 && [$box xMax] > $x0 } {
+      dict lappend occupied $index [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# Nearest free place of a given width to (x, y), in the rows within a few row
+# heights
+proc spare_free_place {x y width} {
+  set best {}
+  foreach index [dict keys $::rows_at] {
+    if { abs($index - $y) > 1200 } {
+      continue
+    }
+    foreach row [dict get $::rows_at $index] {
+      lassign [lindex $::row_boxes $row] x0 y0 x1 y1 site
+      set spans [lsort -integer -index 0 [expr {[dict exists $::occupied $row] ? [dict get $::occupied $row] : {}}]]
+      set left $x0
+      foreach span [concat $spans [list [list $x1 $x1]]] {
+        lassign $span start end
+        if { $start - $left >= $width } {
+          set place [expr {min(max($x - $width / 2, $left), $start - $width)}]
+          set place [expr {$x0 + (($place - $x0 + $site - 1) / $site) * $site}]
+          if { $place + $width <= $start } {
+            set cost [expr {abs($place + $width / 2 - $x) + 2 * abs($y0 - $y)}]
+            if { $best eq {} || $cost < [lindex $best 0] } {
+              set best [list $cost $row $place]
+            }
+          }
+        }
+        set left [expr {max($left, $end)}]
+      }
+    }
+  }
+  return $best
+}
+
+# Groups, each cell on the free sites nearest to the group's point
 set spare_cells {}
 set spare_flops {}
+set spare_displacement 0
 set group_index 0
 foreach site $sites {
   lassign $site x y
   set prefix [format "spare_%03d" $group_index]
-  set width 0
-  foreach {role master} $spare_group {
-    incr width [[$db findMaster $master] getWidth]
-  }
-  set left [expr {$x - $width / 2}]
   set tie [odb::dbNet_create $block "${prefix}_tie"]
   set members {}
   foreach {role master} $spare_group {
     set library_cell [$db findMaster $master]
+    set width [$library_cell getWidth]
+    set place [spare_free_place $x $y $width]
+    if { $place eq {} } {
+      utl::error FLW 821 "ECO: no free sites near ($x, $y) for ${prefix}_$role."
+    }
+    lassign $place cost row left
+    lassign [lindex $row_boxes $row] x0 y0 x1 y1 site_width orient
     set inst [odb::dbInst_create $block $library_cell "${prefix}_$role"]
-    $inst setLocation $left $y
-    incr left [$library_cell getWidth]
+    $inst setOrient $orient
+    $inst setLocation $left $y0
+    $inst setPlacementStatus LOCKED
+    dict lappend occupied $row [list $left [expr {$left + $width}]]
+    set spare_displacement [expr {max($spare_displacement, $cost)}]
     lappend members $inst
     lappend spare_cells $inst
   }
@@ -160,4 +228,15 @@ foreach site $sites {
   incr group_index
 }
 
-puts "ECO: [llength $sites] spare groups ($dense_sites on the dense grid), [llength $spare_cells] spare cells"
+# Kept from repair and resizing: the gates and their tie nets, not the flops,
+# whose scan and clock nets the ECO still wires
+foreach inst $spare_cells {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+for {set index 0} {$index < $group_index} {incr index} {
+  set_dont_touch [get_nets [format "spare_%03d_tie" $index]]
+}
+
+puts "ECO: [llength $sites] spare groups ($dense_sites on the dense grid), [llength $spare_cells] spare cells, farthest [expr {$spare_displacement / $dbu}] um from its group's point"
