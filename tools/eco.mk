@@ -52,3 +52,10 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
 
 .PHONY: eco-layout
 eco-layout: $(ECO_RESULTS)/6_final.def
+
+# The ECO's final netlist against the patched RTL, with the patched
+# synthesis's hints
+.PHONY: equiv-eco
+equiv-eco: $(ECO_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv NETLIST=$(ECO_RESULTS)/6_final.v \
+	  SYNTH_FILE_LIST=eco/files.f SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_WORK=$(abspath $(ECO_WORK)/equiv)

@@ -32,6 +32,7 @@ follow_edits
 source scripts/eco/clipped.tcl
 source scripts/eco/place_near.tcl
 eco_place_near $eco_cells
+set eco_cells [concat $eco_cells $tap_cells]
 source scripts/eco/spares.tcl
 source scripts/eco/scan_clock.tcl
 
