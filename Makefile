@@ -101,7 +101,8 @@ ci:
 # simulations, the equivalence checks and the mutant and counter proofs.
 # Every step runs, so that one failure does not hide the next.
 REGRESSION_STEPS = bench-lanes4 bench-lanes8 bench-lanes4-cases check-cases sim-cases equiv-case \
-                   mutant-proofs mutant-proof-cases equiv-paired-cases clip-count-proof clip-count-proof-case
+                   mutant-proofs mutant-proof-cases equiv-paired-cases clip-count-proof clip-count-proof-case \
+                   eco-bench-cases
 
 regression:
 	@passed=0; failed=0; \

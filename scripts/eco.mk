@@ -24,3 +24,17 @@ $(abspath $(ECO_WORK))/patch/patch_cells.tcl: $(abspath $(ECO_WORK))/patch/fpn_e
 
 # Hold margin of the ECO's repair, in ps: the routed stage's (flow/config.mk)
 ECO_HOLD_MARGIN ?= 5
+
+# Placement pictures of the ECO's layout: plain for the README, and with the
+# ECO's cells (red) and the spare cells (blue) marked for the run record
+PICTURE_LEFS = $(foreach flavour,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+               --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+ECO_MARKS = --mark spare_=blue --mark eco1_=red --mark u_clip_count.=red --mark u_stream_in.e1_=red \
+            --mark u_correction.e2_frame=red --mark u_correction.e2_close=red --mark u_correction.e3_clip=red \
+            --mark u_correction.e3_frame=red --mark u_correction.e4_=red
+
+.PHONY: eco-pictures
+eco-pictures:
+	python3 scripts/layout_picture.py $(ECO_RESULTS)/6_final.def $(ECO_WORK)/layout.png $(PICTURE_LEFS) --width 640
+	python3 scripts/layout_picture.py $(ECO_RESULTS)/6_final.def $(ECO_WORK)/layout_eco.png $(PICTURE_LEFS) \
+	  --width 1000 $(ECO_MARKS)

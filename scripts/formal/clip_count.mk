@@ -35,7 +35,8 @@ CLIP_COUNT_SUM   = count_step,count_never_drops,saturated_stays
 CLIP_COUNT_CLOSE = close_total,close_total_not_below
 CLIP_COUNT_CASES = wrap:$(CLIP_COUNT_SUM),$(CLIP_COUNT_CLOSE) \
                    count_wrap:$(CLIP_COUNT_SUM) \
-                   total_wrap:$(CLIP_COUNT_CLOSE)
+                   total_wrap:$(CLIP_COUNT_CLOSE) \
+                   bit29:close_total,close_total_not_below
 
 clip-count-proof-case: eco-src
 	@failed=0; for entry in $(CLIP_COUNT_CASES); do \
