@@ -59,3 +59,22 @@ eco-layout: $(ECO_RESULTS)/6_final.def
 equiv-eco: $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv NETLIST=$(ECO_RESULTS)/6_final.v \
 	  SYNTH_FILE_LIST=eco/files.f SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_WORK=$(abspath $(ECO_WORK)/equiv)
+
+# Bad inputs of the ECO's testbench checks: each patch (tests/cases) goes on a
+# copy of the patched sources, and the run named with it must fail in the
+# testbench itself.
+ECO_BENCH_CASES = eco_clipped_axil_reset:reset_axil:7 eco_clipped_early:registers:9 \
+                  eco_clipped_idle:errors:5 eco_clipped_not_hidden:reset_core:6 \
+                  eco_clipped_rail_values:dither:11 eco_model_start_error:errors:5
+
+.PHONY: eco-bench-cases
+eco-bench-cases: eco-src
+	@failed=0; for item in $(ECO_BENCH_CASES); do \
+	  name=$${item%%:*}; run=$${item#*:}; work=$(SIM_WORK)/cases_eco/$$name; \
+	  rm -rf $$work; mkdir -p $$work; cp -r $(ECO_SRC) $$work/src; \
+	  if ! patch --no-backup-if-mismatch -s -d $$work/src -p1 < tests/cases/$$name.patch; then \
+	    echo "FAIL case $$name: the patch does not apply"; failed=$$((failed + 1)); continue; fi; \
+	  if $(SIM_ENV) tools/sim/rtl_bench.sh --expect-fail 8 $$work/src $$work/out $$run > $$work/run.log 2>&1; then \
+	    echo "PASS case $$name: $$run fails"; \
+	  else echo "FAIL case $$name: $$run did not fail in the testbench, see $$work/run.log"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
