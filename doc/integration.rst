@@ -225,6 +225,32 @@ static mode signal and change it only while both clocks are stopped, or time
 it in its own test constraints. The clock gates take ``scan_en`` on their test
 enable.
 
+Spare cells
+-----------
+
+Release 1.1 carries 85 spare groups, 1,105 cells, for fixes after tape-out
+that change metal only (run eco-1). Each group holds one scan flop
+(``SDFHx1``), two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, a ``BUFx2``, an
+``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, a ``TIEHIx1`` and a ``TIELOx1``, all
+LVT. The group's ``TIELO`` drives every gate input and the flop's ``D``, and the
+gate outputs are open. Group ``N`` is named ``spare_NNN_ROLE`` (for example
+``spare_012_nand2_1``, ``spare_012_tie`` for its tie net). The floorplan notes
+give the grid: 10 um over the register file and status, the correction and
+the output stage, and 20 um elsewhere in the rows.
+
+A spare flop is stitched into a ``clk`` chain, with ``SE`` on ``scan_en`` and
+its clock on the leaf whose buffer is nearest, so it shifts like any other flop
+and is counted in the chain lengths. Its ``D`` is tied low and its ``QN`` feeds
+only the next flop's ``SI``.
+
+A metal-only ECO uses a spare as follows. The gate's inputs are cut from the
+tie net (its ``M1`` and via stack to the input pin) and wired to the new
+signals, and its output is wired to the load. A spare flop is taken out of its
+chain by joining its ``SI`` net to its ``QN`` load, so that its chain shifts
+one flop fewer and the test program must follow, and its ``D`` is cut from the
+tie. Its clock stays on its leaf. Base layers, the fillers
+and every other cell stay as they are.
+
 Power
 -----
 

@@ -59,3 +59,22 @@ except = ["u_stream_in.e1_frame*", "u_stream_in.e1_close*", "u_correction.e2_fra
           "u_correction.e3_clip_flags*", "u_correction.e3_frame_close*", "u_correction.e4_clipped*", "u_correction.e4_close*",
           "u_clip_count.*", "spare_*_flop"]
 reason = "the ECO's registers and the spare flops are new sinks of the clock tree"
+
+# The ECO's own targets (the ECO notes in runs/eco-1.rst derive the bounds).
+# No start cell moves.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Only fillers under new cells go: a new cell w sites wide covers at most
+# w + 1 fillers, and the new cells take 14,254 sites in 1,922 cells.
+[[goal]]
+figure = "cells_removed"
+max = 16176
+
+# Each rerouted net has a pin of a new cell (5,910 signal pins) or one of the
+# 314 start-cell pins that the ECO reconnects (280 scan inputs and 34 data
+# inputs).
+[[goal]]
+figure = "nets_rerouted"
+max = 6224
