@@ -10,10 +10,32 @@ open. The function and the registers are in the specification and the
 interface description, the floorplan notes derive the outline and the grid,
 and the timing, IR and track-usage summary gives the sign-off figures.
 
-This page describes release 1.0. Its figures come from run release-1.0,
-the release sign-off of the layout that ``make signoff`` builds from the
-release commit, and from the views that ``make views`` writes from that
-layout. That layout is byte-identical to the one recorded as route-3.
+This page describes release 1.1, release 1.0 with the ``CLIPPED`` register
+and spare cells added as an ECO on its routed layout. Its figures come from
+run eco-1, the sign-off checks of the ECO's layout, from the views that
+``make views-eco`` writes from that layout, and from run release-1.1, the
+release sign-off of the layout that ``make signoff`` builds from the release
+commit. The ECO's layout rebuilds byte for byte (``6_final.def`` SHA-256
+``f0f13b0437e8...``), and it keeps 1.0's outline, pins, macros, grid and the
+place of every 1.0 cell. Release 1.0's own figures are in run release-1.0.
+
+Changes in release 1.1
+----------------------
+
+The ports, pins, outline, clocks and resets are those of release 1.0. One
+read-only status register is new, ``CLIPPED`` at 0x054: the number of output
+samples of the last complete frame whose correction was clipped, 32 bits,
+saturating, reset by ``rst_n`` alone and read as 0 while the status is hidden.
+A frame's total is readable one or two ``clk`` cycles after its last beat
+leaves the block (interface description, specification under "Clipped
+samples"). In 1.0 the word at 0x054 answered SLVERR, and now it answers
+OKAY, for reads and for the write, which is ignored. Software that expects
+SLVERR at 0x054, as the 1.0 testbench did, must take 0x058 instead.
+
+The layout gains 1,922 cells: the register's logic (560 cells), buffers on
+its taps and scan hops (253), 1,105 spare cells and 4 repair cells. The scan
+chains are 4,313 or 4,312 flops long (see Scan), and the spare cells are
+described under Spare cells.
 
 Outline and layers
 ------------------
@@ -78,16 +100,17 @@ picoseconds of the core clock's at SS.
 The block's clock trees add the insertion delays below, from the pin to the
 register and SRAM clock pins, for a rising edge at the pin with no
 transition time. They are the timing models' ``min_clock_tree_path`` and
-``max_clock_tree_path`` (release views). The mean arrival at the registers
-is the sign-off's figure (release-1.0).
+``max_clock_tree_path`` (views of run eco-1). The mean arrival at the
+registers is the sign-off's figure (eco-1). The ECO's new sinks moved them by
+less than 1 ps against release 1.0.
 
 ==================  ======  ===================  ================
 clock               corner  min to max (ps)      mean (ps)
 ==================  ======  ===================  ================
-``clk``             SS      262.5 to 365.4       334.4
-``clk``             FF      157.6 to 231.8       205.2
-``s_axil_aclk``     SS      324.5 to 344.7       338.2
-``s_axil_aclk``     FF      201.2 to 215.5       210.3
+``clk``             SS      262.7 to 365.5       334.7
+``clk``             FF      157.7 to 231.8       205.3
+``s_axil_aclk``     SS      325.6 to 344.8       338.6
+``s_axil_aclk``     FF      201.2 to 216.4       210.7
 ==================  ======  ===================  ================
 
 Resets
@@ -142,7 +165,8 @@ clock uncertainty is 20 ps for setup and 8 ps for hold in both modes.
 
 The reference pins differ between the corners, because the register nearest
 the mean is chosen at each corner alone, as sign-off times each corner
-alone. In mode ``func`` they are the pins that sign-off chose (release-1.0).
+alone. In mode ``func`` they are the pins that sign-off chose (eco-1). The
+ECO's new sinks moved the mean, so every pin differs from release 1.0's.
 In mode ``shift`` the open timer that writes the SDCs leaves the registers
 behind clock gates untimed, because ``scan_en`` is held at 1, so it takes
 the mean over the other registers. Its pins there arrive within 1.5 ps of
@@ -151,46 +175,50 @@ sign-off's mean at SS and FF, and every port in that mode has 3,000 ps.
 ======  ======  ===============  ==========================================================
 mode    corner  clock            reference pin
 ======  ======  ===============  ==========================================================
-func    SS      ``clk``          ``u_gradient_gate.lane_sample[0][5][12]$_DFF_P_/CLK``
-func    SS      ``s_axil_aclk``  ``u_axil_regs.s_axil_rdata[19]$_SDFFE_PP0P_/CLK``
-func    FF      ``clk``          ``u_blend.g_lane[4].u_lane.offset_delay[6][2]$_DFF_P_/CLK``
-func    FF      ``s_axil_aclk``  ``u_axil_regs.write_data[24]$_DFFE_PP_/CLK``
-shift   SS      ``clk``          ``u_stream_in.clamped_height[12]$_DFF_P_/CLK``
-shift   SS      ``s_axil_aclk``  ``u_axil_regs.read_address[6]$_DFFE_PP_/CLK``
-shift   FF      ``clk``          ``u_stream_out.storage[1][72]$_DFFE_PP_/CLK``
-shift   FF      ``s_axil_aclk``  ``u_axil_regs.s_axil_rdata[17]$_SDFFE_PP0P_/CLK``
+func    SS      ``clk``          ``u_line_buffer.read_register[3][3][50]$_DFF_P_/CLK``
+func    SS      ``s_axil_aclk``  ``u_axil_regs.write_data[17]$_DFFE_PP_/CLK``
+func    FF      ``clk``          ``u_blend.g_lane[0].u_lane.base_saturated_12[11]$_DFF_P_/CLK``
+func    FF      ``s_axil_aclk``  ``u_axil_regs.setting_n_min[5]$_SDFFE_PP0P_/CLK``
+shift   SS      ``clk``          ``u_stream_in.clamped_noise_r[14]$_DFF_P_/CLK``
+shift   SS      ``s_axil_aclk``  ``u_axil_regs.s_axil_rdata[13]$_SDFFE_PP0P_/CLK``
+shift   FF      ``clk``          ``u_stream_out.storage[4][36]$_DFFE_PP_/CLK``
+shift   FF      ``s_axil_aclk``  ``u_axil_regs.s_axil_rdata[18]$_SDFFE_PP0P_/CLK``
 ======  ======  ===============  ==========================================================
 
 The timing models state what the block itself needs at its pins. Setup and
 hold count from the clock edge at the pin, so the insertion delay shows in
 them. A negative setup lets data arrive after the edge. The figures are the
-first entries of the tables, at the smallest transition and load (release
-views, mode ``func``).
+first entries of the tables, at the smallest transition and load, the
+largest over the group's pins and both edges (views of run eco-1, mode
+``func``).
 
 =============================  ======================  ======================
 inputs                         SS setup / hold (ps)    FF setup / hold (ps)
 =============================  ======================  ======================
-``s_axis_*``                   -17.6 / 305.6           -19.8 / 185.6
-``m_axis_tready``              -51.8 / 240.1           -45.5 / 157.6
-``rst_n``                      -162.3 / 261.1          -103.3 / 160.0
-``s_axil_*``                   59.6 / 289.6            25.0 / 186.5
-``scan_in[6:0]``               -137.8 / 290.3          -81.0 / 176.7
-``scan_in[7]``                 -154.1 / 238.5          -113.2 / 164.3
+``s_axis_*``                   -17.7 / 288.1           -25.5 / 175.7
+``m_axis_tready``              -58.3 / 233.9           -45.9 / 149.8
+``rst_n``                      -177.2 / 263.9          -111.5 / 161.5
+``s_axil_*``                   139.1 / 285.1           52.6 / 186.5
+``scan_in[6:0]``               -139.7 / 270.0          -84.2 / 168.0
+``scan_in[7]``                 -154.8 / 230.2          -115.0 / 158.9
 =============================  ======================  ======================
 
 =============================  ============================  ============================
 outputs                        SS clock to output (ps)       FF clock to output (ps)
 =============================  ============================  ============================
-``s_axis_tready``              509.8 to 534.2                293.4 to 305.9
-``m_axis_*``                   432.6 to 524.3                263.5 to 309.1
-``s_axil_*``                   438.5 to 792.2                267.3 to 414.5
-``scan_out[6:0]``              438.5 to 485.1                256.6 to 289.0
-``scan_out[7]``                440.2 to 456.1                270.2 to 279.5
+``s_axis_tready``              535.5                         305.3
+``m_axis_*``                   456.3 to 525.1                274.6 to 309.0
+``s_axil_*``                   458.7 to 749.9                276.9 to 416.3
+``scan_out[6:0]``              461.5 to 480.8                267.7 to 289.1
+``scan_out[7]``                460.7                         283.2
 =============================  ============================  ============================
 
-For example, the slowest register output at SS leaves the pin 792.2 ps
-after the ``s_axil_aclk`` edge at the pin, which leaves the top 587 ps of
-the 1,379.2 ps cycle.
+For example, the slowest register output at SS leaves the pin 749.9 ps
+after the ``s_axil_aclk`` edge at the pin, which leaves the top 629 ps of
+the 1,379.2 ps cycle. One input changed with the ECO: ``s_axil_arvalid`` now
+also selects ``CLIPPED`` into the read data, and its setup at SS rose from
+46.1 to 139.1 ps (the same figure on release 1.0's views), within its 760 ps
+budget.
 
 The two byte-address bits ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``
 are not decoded and have no arcs. ``scan_en`` has none either, because both
@@ -199,25 +227,27 @@ modes hold it by case analysis.
 Scan
 ----
 
-Full scan uses eight chains of SDFH flops, 30,253 in all (release-1.0,
-``scripts/check_floorplan.tcl``).
+Full scan uses eight chains of SDFH flops, 30,420 in all in release 1.1:
+1.0's 30,253, the ECO's 82 registers and the 85 spare flops (run eco-1,
+``scripts/check_floorplan.tcl`` on the ECO's layout).
 
 =======  ===============  ===================  ==================  ===============
 chain    clock            in                   out                 flops
 =======  ===============  ===================  ==================  ===============
-0 to 6   ``clk``          ``scan_in[0:6]``     ``scan_out[0:6]``   4,288 or 4,289
+0 to 6   ``clk``          ``scan_in[0:6]``     ``scan_out[0:6]``   4,313 or 4,312
 7        ``s_axil_aclk``  ``scan_in[7]``       ``scan_out[7]``     233
 =======  ===============  ===================  ==================  ===============
 
-Chains 0, 2 and 4 have 4,288 flops and chains 1, 3, 5 and 6 have 4,289.
-Within a chain the flops follow the leaves of the clock tree, so that most
-scan hops stay on one leaf. No chain crosses clocks. SDFH has only ``QN``, so
-every flop inverts, and the buffers and inverters in the chains add an even
-number of inversions. Chains 0, 2 and 4 therefore deliver the shifted data
-true at ``scan_out`` and chains 1, 3, 5, 6 and 7 inverted. The scan shift
-simulation of the final netlist (``make scan-shift-final``, release
-checkout) shifts a pattern through every chain and compares every bit with
-this parity.
+Chains 0, 1 and 2 have 4,313 flops and chains 3, 4, 5 and 6 have 4,312 (in
+1.0, 4,288 and 4,289). Within a chain the flops follow the leaves of the clock
+tree, so that most scan hops stay on one leaf, and the ECO put each new flop
+behind a flop of its own leaf and moved the cut points between the chains.
+No chain crosses clocks. SDFH has only ``QN``, so every flop inverts, and the
+buffers and inverters in the chains add an even number of inversions.
+Chains 3, 4, 5 and 6 therefore deliver the shifted data true at
+``scan_out`` and chains 0, 1, 2 and 7 inverted. The scan shift simulation of
+the final netlist (``make scan-shift-eco``, run eco-1) shifts a pattern
+through every chain and compares every bit with this parity.
 
 ``scan_en`` is 0 in mode ``func`` and 1 in mode ``shift``, where both clocks
 run at 10 ns. Sign-off never times it, so the chip should treat it as a
@@ -268,10 +298,10 @@ shape. The IR-drop maps and the worst spots are in the summary.
 figure                                 value                   source
 =====================================  ======================  ===============
 VDD at SS / TT / FF                    0.63 / 0.70 / 0.77 V    kit's Liberty
-power at the bench workload, typical   357 mW, 290 mW of it    release-1.0
+power at the bench workload, typical   357 mW, 290 mW of it    eco-1
                                        in the 36 SRAMs
                                        (estimate)
-static IR drop, VDD / VSS              2.19% / 2.32%, limit    release-1.0
+static IR drop, VDD / VSS              2.19% / 2.32%, limit    eco-1
                                        3% (estimate)
 =====================================  ======================  ===============
 

@@ -225,3 +225,43 @@ last whole sign-off, written by the command itself (``--record``, the
      - 0
      - 17,788 routed
      - 87,921
+   * - :doc:`clip-count-proof <clip-count-proof>`
+     - see record
+     - proof of the saturating clipped-sample count on the module alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`eco-trial <eco-1>`
+     - see record
+     - ECO on the 1.0 layout, taps without buffers; sign-off slack failed
+     - -35.6 sign-off (SS)
+     - 0.56
+     - +1.9 sign-off (FF)
+     - incremental
+     - 0
+     - n/a
+     - 88,384 (patched RTL)
+   * - :doc:`eco-trial-2 <eco-1>`
+     - see record
+     - ECO with tap buffers; sign-off slack passed, clocks failed (spare flops' slew)
+     - +9.2 sign-off (SS)
+     - 0
+     - +1.8 sign-off (FF)
+     - incremental
+     - 0
+     - 18,000 routed
+     - 88,384 (patched RTL)
+   * - :doc:`eco-1 <eco-1>`
+     - e7c162d
+     - ECO on the 1.0 layout, spares beside their leaf buffers; timing, clocks, frozen, power and IR passed
+     - +7.6 sign-off (SS)
+     - 0
+     - +1.8 sign-off (FF)
+     - incremental
+     - 0
+     - see release-1.1
+     - 88,384 (patched RTL)
