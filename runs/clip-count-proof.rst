@@ -73,9 +73,14 @@ Bad inputs
 ----------
 
 ``make clip-count-proof-case`` patches a copy of the module with each of
-three files and runs ``pdr`` and ``kind`` on it. A case passes only if both
+four files and runs ``pdr`` and ``kind`` on it. A case passes only if both
 end in a counterexample and every failed assertion is one that the change
-should break. All six runs did, in 5.7 s together.
+should break. The first three cases' six runs did so in 5.7 s together. The
+fourth, bit 29 of the published total held at 0, is mutant 15 of the ECO's
+testbench run, which no simulation at the pins can reach (it needs 2^29
+clipped samples in a frame). Both engines end in a counterexample at step 1
+on ``close_total`` and ``close_total_not_below``, so the mutant stays listed
+with this proof.
 
 =========================================  ============================================  ====================================
 patch in tests/cases                       change                                        failed (both engines)
@@ -86,6 +91,8 @@ patch in tests/cases                       change                               
                                                                                          ``count_never_drops``
                                                                                          (``saturated_stays`` on kind)
 ``clip_count_total_wrap.patch``            published total wraps, count still saturates  ``close_total``,
+                                                                                         ``close_total_not_below``
+``clip_count_bit29.patch``                 bit 29 of the published total held at 0       ``close_total``,
                                                                                          ``close_total_not_below``
 =========================================  ============================================  ====================================
 

@@ -63,9 +63,10 @@ changed gate (a listed miss). Hold has 1.4 ps left at the fast corner.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
 | `tb/` | reference model and self-checking testbench |
+| `eco/` | release 1.1 ECO: patches to the RTL and testbench, the patched file list and design description, the patch logic that the ECO adds to the 1.0 layout |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | flow settings and our floorplan, macro, pin, grid and scan hooks |
-| `scripts/` | technology derivation and the project's own checks |
+| `scripts/` | technology derivation, the project's own checks, and the ECO's edit scripts (`scripts/eco/`) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan notes, design review, integration notes (`doc/integration.rst`), timing, IR and track-usage summary (`doc/summary.rst`) |
 | `runs/` | table of runs and a record of each run that decided something |
