@@ -1,14 +1,17 @@
 Dasyure-FPN timing, IR and track-usage summary
 ==============================================
 
-This is the sign-off summary of release 1.0 of Dasyure-FPN, the flat
-8-lane block on ASAP7 with routing on M1 to M7. Every figure comes from run
-release-1.0, the release sign-off (``signoff run signoff/dasyure_fpn.toml
---release``) of the layout that ``make signoff`` built from a clean checkout
-of commit 5fb93b1, unless the table names another source. That layout is
-byte-identical to route-3's. ``make summary`` reads the run's folder and
-writes the worst paths by group, the grid's share of the tracks on each
-layer and the drop maps (``scripts/summary.mk``).
+This is the sign-off summary of release 1.1 of Dasyure-FPN, the flat
+8-lane block on ASAP7 with routing on M1 to M7: release 1.0's layout with the
+``CLIPPED`` register and 85 spare groups added as an ECO. Every figure comes
+from run release-1.1, the release sign-off (``signoff run
+signoff/dasyure_fpn_eco.toml --release``) of the layout that ``make signoff``
+built from a clean checkout, unless the table names another source. That
+layout is byte-identical to eco-1's (``6_final.def`` SHA-256
+``f0f13b0437e8...``), so the paths by group come from ``make summary`` on
+eco-1's sign-off folder (``scripts/summary.mk``), and where the release run
+gives the same figure it is named. Release 1.0's summary is in the history of
+this file, and its main figures in the run record release-1.0.
 
 The SRAM, ``fakeram_256x128``, has a typical view only. Its timing arcs at SS
 and FF and its power are therefore estimates, and so is every figure marked
@@ -27,20 +30,21 @@ is excepted.
 ======  ======  ==================  ==========  ======================================
 mode    corner  setup WNS (ps)      TNS (ps)    worst hold (ps)
 ======  ======  ==================  ==========  ======================================
-func    SS      +9.1                0           +6.9
-func    TT      +108.0              0           +4.4
-func    FF      +153.1              0           +1.4
-shift   SS      +6,559.2            0           +6.9
-shift   TT      +6,674.2            0           +4.4
-shift   FF      +6,737.1            0           +1.4
+func    SS      +7.6                0           +7.5
+func    TT      +109.8              0           +6.0
+func    FF      +152.6              0           +1.8
+shift   SS      +6,478.8            0           +7.5
+shift   TT      +6,626.3            0           +6.0
+shift   FF      +6,696.9            0           +1.8
 ======  ======  ==================  ==========  ======================================
 
-The binding setup path at SS runs inside a blend lane's divider, from
-``u_blend.g_lane[2].u_lane.g_gain_step[0].g_carry.remainder[0]`` to
-``g_gain_step[1].g_carry.remainder[13]`` of the same lane. The worst hold
-path at FF is a scan hop from ``u_drift.total_low[10]`` to the scan input of
-``u_line_buffer.slot_write_data[0][102]``, which the scan flop's library
-times in both modes. The shift mode's hold paths and slacks equal the
+The binding setup path at SS runs inside the residual filter, from
+``u_residual_filter.times_5[6][1]`` to ``times_85[6][23]``. It was not among
+1.0's worst: at one of the scan chains' moved cut points the ECO hung a
+buffer for a new scan hop on that register's output, which adds a pin to a
+net of 1.0's. Release 1.0's worst path, in a blend lane's divider, keeps its
++9.1 ps. The worst hold path at FF runs from ``u_correction.est_offset[39]``
+to ``u_line_buffer.in_offset[39]``, a 1.0 path. The shift mode's hold paths and slacks equal the
 functional mode's, because the library puts no condition on the scan flop's
 arcs.
 
@@ -55,39 +59,36 @@ leave out the ``$_DFF_P_`` suffixes of the register names.
 ===============  ======  ======================================================  ====================================================
 group            slack   start                                                   end
 ===============  ======  ======================================================  ====================================================
-port inputs      +20.3   ``m_axis_tready``                                       ``u_stream_out.filled[2]``
-port inputs      +20.6   ``m_axis_tready``                                       ``u_stream_out.filled[5]``
-port inputs      +21.6   ``m_axis_tready``                                       ``u_stream_out.filled[1]``
-port outputs     +96.4   ``u_stream_out.head[85]``                               ``m_axis_tdata[85]``
-port outputs     +97.4   ``u_stream_out.head[89]``                               ``m_axis_tdata[89]``
-port outputs     +104.7  ``u_stream_out.head[84]``                               ``m_axis_tdata[84]``
+port inputs      +21.0   ``m_axis_tready``                                       ``u_stream_out.filled[2]``
+port inputs      +21.3   ``m_axis_tready``                                       ``u_stream_out.filled[5]``
+port inputs      +22.4   ``m_axis_tready``                                       ``u_stream_out.filled[3]``
+port outputs     +95.3   ``u_stream_out.head[85]``                               ``m_axis_tdata[85]``
+port outputs     +96.3   ``u_stream_out.head[89]``                               ``m_axis_tdata[89]``
+port outputs     +103.6  ``u_stream_out.head[84]``                               ``m_axis_tdata[84]``
 into SRAM        +32.2   ``u_column_stats.read_register[1][2][1]``               ``g_bank[1].g_quarter[2].u_sram`` ``wd_in[16]``
 into SRAM        +35.2   ``u_column_stats.read_register[0][3][111]``             ``g_bank[0].g_quarter[3].u_sram`` ``wd_in[123]``
-into SRAM        +35.2   ``u_column_stats.read_register[0][0][9]``               ``g_bank[0].g_quarter[3].u_sram`` ``wd_in[28]``
-out of SRAM      +144.7  ``u_offset_store.g_quarter[3].u_variance_sram``         ``u_offset_store.variance_read_data[108]``
-                         ``rd_out[108]``
-out of SRAM      +146.7  same SRAM, ``rd_out[98]``                               ``u_offset_store.variance_read_data[98]``
-out of SRAM      +154.8  same SRAM, ``rd_out[111]``                              ``u_offset_store.variance_read_data[111]``
-reg. to reg.     +9.1    ``u_blend.g_lane[2].u_lane.g_gain_step[0]``             ``g_gain_step[1].g_carry.remainder[13]``
-                         ``.g_carry.remainder[0]``
-reg. to reg.     +16.0   ``u_blend.g_lane[4].u_lane.g_gain_step[6]``             ``u_blend.g_lane[4].u_lane.gain_mean_low_14[11]``
-                         ``.quotient[2]``
-reg. to reg.     +16.1   ``u_blend.g_lane[1].u_lane.g_gain_step[6]``             ``u_blend.g_lane[1].u_lane``
-                         ``.quotient[5]``                                        ``.gain_variance_high_14[17]``
+into SRAM        +35.3   ``u_column_stats.read_register[0][0][9]``               ``g_bank[0].g_quarter[3].u_sram`` ``wd_in[28]``
+out of SRAM      +145.9  ``u_offset_store.g_quarter[3].u_variance_sram``         ``u_offset_store.variance_read_data[98]``
+                         ``rd_out[98]``
+out of SRAM      +146.3  same SRAM, ``rd_out[108]``                              ``u_offset_store.variance_read_data[108]``
+out of SRAM      +156.9  same SRAM, ``rd_out[111]``                              ``u_offset_store.variance_read_data[111]``
+reg. to reg.     +7.6    ``u_residual_filter.times_5[6][1]``                     ``u_residual_filter.times_85[6][23]``
+reg. to reg.     +7.7    ``u_residual_filter.times_5[6][1]``                     ``u_residual_filter.times_85[6][17]``
+reg. to reg.     +7.9    ``u_residual_filter.times_5[6][1]``                     ``u_residual_filter.times_85[6][19]``
 ===============  ======  ======================================================  ====================================================
 
-Setup in mode ``func`` at SS (release-1.0, ``make summary``). The SRAM rows
+Setup in mode ``func`` at SS (eco-1, ``make summary``). The SRAM rows
 are estimates.
 
 ===============  ======  ======================================================  ====================================================
 group            slack   start                                                   end
 ===============  ======  ======================================================  ====================================================
-port inputs      +3.0    ``s_axis_tdata[98]``                                    ``u_stream_in.in_data[98]``
-port inputs      +3.5    ``s_axis_tdata[95]``                                    ``u_stream_in.in_data[95]``
-port inputs      +3.8    ``s_axis_tdata[70]``                                    ``u_stream_in.in_data[70]``
-port outputs     +62.3   ``u_residual_filter.sum_highpass[7][1]``                ``scan_out[1]``
-port outputs     +62.7   ``u_axil_regs.s_axil_rvalid``                           ``s_axil_rvalid``
-port outputs     +65.4   ``u_axil_regs.write_ready``                             ``scan_out[7]``
+port inputs      +2.3    ``s_axis_tdata[98]``                                    ``u_stream_in.in_data[98]``
+port inputs      +2.7    ``s_axis_tdata[70]``                                    ``u_stream_in.in_data[70]``
+port inputs      +2.8    ``s_axis_tdata[95]``                                    ``u_stream_in.in_data[95]``
+port outputs     +63.4   ``u_residual_filter.sum_highpass[7][1]``                ``scan_out[1]``
+port outputs     +63.9   ``u_axil_regs.s_axil_rvalid``                           ``s_axil_rvalid``
+port outputs     +68.8   ``u_axil_regs.write_ready``                             ``scan_out[7]``
 into SRAM        +11.3   ``u_line_buffer.slot_write_data[1][40]``                ``g_slot[1].g_quarter[2].u_sram`` ``wd_in[40]``
 into SRAM        +11.6   ``u_line_buffer.slot_write_data[4][4]``                 ``g_slot[4].g_quarter[3].u_sram`` ``wd_in[4]``
 into SRAM        +11.7   ``u_line_buffer.slot_write_data[4][38]``                ``g_slot[4].g_quarter[2].u_sram`` ``wd_in[38]``
@@ -95,13 +96,12 @@ out of SRAM      +123.4  ``u_line_buffer.g_slot[0].g_quarter[0].u_sram``        
                          ``rd_out[18]``
 out of SRAM      +125.3  same SRAM, ``rd_out[48]``                               ``u_line_buffer.read_register[0][0][48]``
 out of SRAM      +126.0  same SRAM, ``rd_out[52]``                               ``u_line_buffer.read_register[0][0][52]``
-reg. to reg.     +1.4    ``u_drift.total_low[10]``                               ``u_line_buffer.slot_write_data[0][102]``
-                                                                                 (scan input)
 reg. to reg.     +1.8    ``u_correction.est_offset[39]``                         ``u_line_buffer.in_offset[39]``
 reg. to reg.     +1.9    ``u_line_buffer.window_inner[108]``                     ``u_gradient_gate.lane_sample[7][5][10]``
+reg. to reg.     +2.5    ``u_residual_filter.residual[4]``                       ``u_column_stats.request_residual[4]``
 ===============  ======  ======================================================  ====================================================
 
-Hold in mode ``func`` at FF (release-1.0, ``make summary``). The SRAM rows
+Hold in mode ``func`` at FF (eco-1, ``make summary``). The SRAM rows
 are estimates.
 
 The worst of each group at the other corner, in ps:
@@ -109,11 +109,11 @@ The worst of each group at the other corner, in ps:
 ===============  ==================  ==================
 group            setup at FF         hold at SS
 ===============  ==================  ==================
-port inputs      +153.1              +6.9
-port outputs     +200.2              +117.5
-into SRAM        +283.9              +61.9
-out of SRAM      +257.9              +97.6
-reg. to reg.     +257.9              +12.4
+port inputs      +152.6              +7.5
+port outputs     +200.7              +118.4
+into SRAM        +283.9              +62.2
+out of SRAM      +258.6              +97.6
+reg. to reg.     +258.6              +12.4
 ===============  ==================  ==================
 
 ``make summary`` does not time the shift mode by group. With ``scan_en``
@@ -127,7 +127,7 @@ Clock trees
 
 Each clock has its own tree from its pin. The insertion delay is from the clock pin to the
 register and SRAM clock pins, for a rising edge with no transition at the
-pin, as the release views' timing models state it (``min_clock_tree_path``
+pin, as the views' timing models of eco-1 state it (``min_clock_tree_path``
 and ``max_clock_tree_path``). The mean is the sign-off's mean arrival at the
 registers, from which the port budgets count. Port skew is the largest
 distance of a register on a port path from that mean, against sign-off's
@@ -136,20 +136,23 @@ bound of 5% of the period.
 ===============  ======  ==============  =========  ================
 clock            corner  insertion (ps)  mean (ps)  port skew (ps)
 ===============  ======  ==============  =========  ================
-``clk``          SS      262.5 to 365.4  334.4      27.2 (limit 34.5)
-``clk``          TT                      251.5      23.2
-``clk``          FF      157.6 to 231.8  205.2      21.2
-``s_axil_aclk``  SS      324.5 to 344.7  338.2      4.7 (limit 69.0)
-``s_axil_aclk``  TT                      257.7      2.9
-``s_axil_aclk``  FF      201.2 to 215.5  210.3      4.5
+``clk``          SS      262.7 to 365.5  334.7      30.9 (limit 34.5)
+``clk``          TT                      251.7      26.7
+``clk``          FF      157.7 to 231.8  205.3      24.4
+``s_axil_aclk``  SS      325.6 to 344.8  338.6      4.0 (limit 69.0)
+``s_axil_aclk``  TT                      258.0      3.6
+``s_axil_aclk``  FF      201.2 to 216.4  210.7      5.0
 ===============  ======  ==============  =========  ================
 
-Sign-off's skew figure for the registers (``clock_skew_ns``) is 47.8 ps. The largest slew at a register clock pin is 47.6 ps at
+Sign-off's skew figure for the registers (``clock_skew_ns``) is 47.6 ps. The
+``clk`` port skew grew from 27.2 to 30.9 ps at SS, still within its 34.5 ps,
+as the new sinks moved the mean arrival. The register farthest from the mean
+is ``u_line_buffer.slot_address[1][0]``. The largest slew at a register clock pin is 47.6 ps at
 TT, against sign-off's limit of 60 ps there. At every pin of the trees, the
 buffers' and clock gates' pins included, the project's own check
 (``make own-clock-slew``) measures at most 67.3 ps at SS, 60.7 ps at TT and
-58.3 ps at FF against the constraints' 70 ps, with the same figures in both
-modes (``make signoff`` of the release checkout).
+58.4 ps at FF against the constraints' 70 ps, with the same figures in both
+modes (``make signoff`` of the release checkout), as in release 1.0.
 
 IR drop
 -------
@@ -174,11 +177,11 @@ voltage file, so its area is blue. The worst squares besides those above lie
 at (273 to 276, 48) um and (429, 135) um on VDD, and at (408, 0),
 (321 to 324, 39) and (27, 0) um on VSS, between 15.1 and 15.7 mV.
 
-.. image:: ../runs/release-1.0/ir_VDD.png
-   :alt: VDD drop map of release 1.0
+.. image:: ../runs/release-1.1/ir_VDD.png
+   :alt: VDD drop map of release 1.1
 
-.. image:: ../runs/release-1.0/ir_VSS.png
-   :alt: VSS drop map of release 1.0
+.. image:: ../runs/release-1.1/ir_VSS.png
+   :alt: VSS drop map of release 1.1
 
 Power enters at 65 bump sites of the 40 um array, 33 on VDD and 32 on VSS.
 Each is a source on every M7 wire of its net's bundle at the site's height,

@@ -93,6 +93,15 @@ such hops now start at a buffer.
 Before and after
 ----------------
 
+.. image:: eco-1/layout_eco.png
+   :alt: placement of the ECO's layout, ECO cells in red and spare cells in blue
+
+The ECO's own cells (red) sit along the correction band at the bottom of the
+arm, beside the tapped E2 registers, by the input stage at the notch's inner
+edge, and at the top of the middle column. The spare groups (blue) follow the
+grid, at 10 um over the output stage at the arm's left end and over the
+middle column, and at 20 um elsewhere (``make eco-pictures``).
+
 ===============================  ====================  ====================
 figure                           release-1.0           eco-1
 ===============================  ====================  ====================
