@@ -191,11 +191,12 @@ Each is a source on every M7 wire of its net's bundle at the site's height,
 power at the workload, TT                  mW            note
 =========================================  ============  ==================================
 36 SRAMs                                   289.9         8.05 mW each, *estimate*
-registers                                  37.8
-combinational cells                        15.2
-clock network                              13.8
-total                                      356.6         *estimate*, of which 4.9 mW is the
-                                                         cells' leakage
+registers                                  38.1
+combinational cells                        15.4
+clock network                              13.9
+total                                      357.1         *estimate*, of which 4.9 mW is the
+                                                         cells' leakage, the 1,105 spare
+                                                         cells' included
 =========================================  ============  ==================================
 
 Each SRAM is charged the power that its typical Liberty view gives at the
@@ -217,20 +218,22 @@ length and vias are the sign-off's figures.
 layer  grid share         limit       signal wire (um)
 =====  =================  ==========  =====================
 M1     5.6%                           0
-M2     6.0%                           115,352
-M3     0.0%                           308,386
-M4     0.0%                           179,684
-M5     41.8%                          242,750
-M6     18.8%              20%         263,514
-M7     24.8%              25%         169,631
-all                                   1,279,317
+M2     6.0%                           117,859
+M3     0.0%                           310,918
+M4     0.0%                           181,887
+M5     41.8%                          245,335
+M6     18.8%              20%         266,240
+M7     24.8%              25%         172,587
+all                                   1,294,830
 =====  =================  ==========  =====================
 
 M1 and M2 carry the followpin rails, which the SRAMs interrupt. M5 carries
 the straps over the SRAMs and most of the grid's current, so the grid takes
-two fifths of it. The signal nets use 1,034,890 vias. The router ended with
-0 violations, and sign-off finds 0 opens and 0 shorts on the 111,150 signal
-nets.
+two fifths of it. The grid is release 1.0's, so its shares are unchanged.
+The signal wire lengths are the router's at the end of the ECO, which added
+15,500 um (1.2%), and the signal nets use 1,051,888 vias. The router ended
+with 0 violations, and sign-off finds 0 opens and 0 shorts on the 112,143
+signal nets.
 
 Cells and area
 --------------
@@ -238,21 +241,24 @@ Cells and area
 =========================================  ====================  ===================================
 figure                                     value                 source
 =========================================  ====================  ===================================
-synthesized cells                          87,921                release-1.0
-standard cells in the layout               100,825               release-1.0
-SLVT share                                 12.17% (12,273),      ``scripts/check_slvt.py``,
+synthesized cells (patched RTL)            88,384 (sign-off's    ``make eco-synth``, release-1.1
+                                           count 88,700)
+standard cells in the layout               102,814, of them      ``scripts/check_slvt.py``,
+                                           1,105 spare cells     release checkout
+SLVT share                                 11.97% (12,306),      ``scripts/check_slvt.py``,
                                            limit 35%             release checkout
-SRAM macros                                36                    release-1.0
-hold buffers                               3,016 (361 on scan    ``make hold-report``, route-3,
-                                           inputs, 1,459 on      the same layout
-                                           functional data,
+SRAM macros                                36                    release-1.1
+hold buffers                               3,016 from 1.0 (361   ``make hold-report``, route-3;
+                                           on scan inputs, 1,459 the ECO added 1
+                                           on functional data,
                                            1,196 on SRAM
                                            inputs)
-cell area, without the SRAMs               17,788 um2            release-1.0
-SRAM area                                  50,561 um2            release-1.0
-utilization over the L, placed             66.2%                 ``scripts/check_floorplan.tcl``,
-                                                                 release checkout
-bounding box                               119,929 um2, limit    release-1.0
+cell area, without the SRAMs and taps      17,996 um2            release-1.1
+SRAM area                                  50,561 um2            release-1.1
+utilization over the L, final layout       67.1% (cells, taps,   ``scripts/check_floorplan.tcl``,
+                                           ties and macros)      release checkout
+utilization over the L, placed (1.0)       66.2%                 ``scripts/check_floorplan.tcl``
+bounding box                               119,929 um2, limit    release-1.1
                                            119,930
 =========================================  ====================  ===================================
 
@@ -260,7 +266,7 @@ Not run or not judged
 ---------------------
 
 - The sign-off's DRC deck ran on 247 of the die's 1,232 windows, which the
-  command draws, and its 392,258 markers lie in 14 rules that stock blocks
+  command draws, and its 394,217 markers lie in 14 rules that stock blocks
   break too, which it does not judge.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device, with the SRAMs taken as their LEF
