@@ -261,7 +261,9 @@ design. The findings are E1 to E7.
      - medium
      - The routed checks and the equivalence proof run on the ECO's layout
        only, and the patched synthesis runs in the testbench lane.
-     - CI time recorded on a clean clone (README)
+     - Run ci-8 on a clean clone: 10 passed in 38 minutes with the release
+       run beside it, so above the aim; the layout lane took 29 minutes
+       (README)
    * - E6
      - The bench already has the twelve runs that the sign-off allows and may
        not reach inside the design, and saturating the 32-bit count takes

@@ -9,8 +9,9 @@ timer on estimated parasitics. Area is the standard-cell area without the
 
 From route-1 on, timing is the sign-off command's, on extracted wires with
 propagated clocks, and ``runs/signoff.csv`` holds the main figures of the
-last whole sign-off, written by the command itself (``--record``, the
-``make signoff`` of run release-1.0).
+last whole sign-off of each configuration, written by the command itself
+(``--record``): ``dasyure_fpn`` from the ``make signoff`` of run
+release-1.0, and ``dasyure_fpn_eco`` from that of run release-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -264,4 +265,14 @@ last whole sign-off, written by the command itself (``--record``, the
      - incremental
      - 0
      - see release-1.1
+     - 88,384 (patched RTL)
+   * - :doc:`release-1.1 <release-1.1>`
+     - e7c162d
+     - 1.0's GDS and the ECO from a clean checkout, ``make signoff`` (SIGNOFF PASS) and the release run
+     - +7.6 sign-off (SS)
+     - 0
+     - +1.8 sign-off (FF)
+     - incremental
+     - 0
+     - 17,996 routed
      - 88,384 (patched RTL)

@@ -9,38 +9,50 @@ level, `dasyure_fpn`, on ASAP7 with M8, M9 and the vias above M7 removed, with
 about 88,000 standard cells and 36 `fakeram_256x128` macros on an L-shaped
 outline.
 
-![release 1.0 layout](runs/release-1.0/layout.png)
+![release 1.1 placement: standard cells in grey, macros in green, the notch at the upper right](runs/release-1.1/layout.png)
 
-**Release 1.0, signed off.** `make signoff` from a clean checkout of
-commit 5fb93b1 rebuilt the block to GDS, ran the project's own checks and
-the whole sign-off, and ended with all 9 steps passing. The release run of
-the sign-off command on that build, `signoff run signoff/dasyure_fpn.toml
---release`, gave SIGNOFF PASS at the release bars with 29 checks passing
-and nothing pending (run release-1.0, record `runs/release-1.0.rst`). The
-figures below come from that run unless the last column names another. The
-layout is byte-identical to the one recorded as route-3. The design is one
-flat level, so flat timing across a hierarchy does not apply. The timing,
-IR and track-usage summary is `doc/summary.rst`, and the chip team's notes
-are `doc/integration.rst`.
+**Release 1.1, signed off.** Release 1.1 adds the `CLIPPED` status
+register (0x054, the clipped output samples of the last complete frame) and
+85 groups of spare cells to the routed release 1.0 layout as an ECO, without
+moving any 1.0 cell. `make signoff` from a clean checkout of commit e7c162d
+rebuilt release 1.0's layout byte for byte, ran the ECO on it, ran the
+project's own checks on the ECO's layout and the whole sign-off of the ECO
+configuration (`signoff/dasyure_fpn_eco.toml`), and ended with all 12 steps
+passing and SIGNOFF PASS. The release run of the sign-off command on that
+build, `signoff run signoff/dasyure_fpn_eco.toml --release`, gave
+SIGNOFF PASS at the release bars with 30 checks passing
+and nothing pending (run release-1.1, record `runs/release-1.1.rst`; the ECO
+itself is in `runs/eco-1.rst`). The figures below come from that run unless
+the last column names another. The design is one flat level, so flat timing
+across a hierarchy does not apply. The timing, IR and track-usage summary is
+`doc/summary.rst`, and the chip team's notes are `doc/integration.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +9.1 ps (func, SS) | release-1.0 |
-| hold at SS and FF | slack >= 0 | +6.9 ps at SS, +1.4 ps at FF (func) | release-1.0 |
+| setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +7.6 ps (func, SS) | release-1.1 |
+| hold at SS and FF | slack >= 0 | +7.5 ps at SS, +1.8 ps at FF (func) | release-1.1 |
 | setup / hold uncertainty | 20 / 8 ps | in the SDCs | |
-| SLVT share of cells | <= 35% | 12.17% of 100,825 standard cells | release checkout, `scripts/check_slvt.py` |
-| static IR drop per rail | <= 3% | VDD 2.19%, VSS 2.32% (estimate, typical-only SRAM power) | release-1.0 |
+| SLVT share of cells | <= 35% | 11.97% of 102,814 standard cells | release checkout, `scripts/check_slvt.py` |
+| static IR drop per rail | <= 3% | VDD 2.19%, VSS 2.32% (estimate, typical-only SRAM power) | release-1.1 |
 | power grid share of M7 / M6 tracks | <= 25% / 20% | 24.8% / 18.8% | release checkout, `scripts/grid_tracks.tcl` |
 | shapes on M8, M9, V7, V8, V9 in the GDS | none | none | release checkout, `scripts/check_gds_layers.py` |
 | clock-path slew, every tree pin | <= 70 ps | 67.3 ps at SS | release checkout, `scripts/check_clock_slew.tcl` |
-| outline (bounding box of the L) | <= 119,930 um2 | 119,929 um2 | release-1.0 |
-| correction latency | <= 6 cycles | 5 cycles | release-1.0, bench workload |
-| throughput | >= 11.6 Gpixel/s | 11.6 Gpixel/s | release-1.0, bench workload |
-| cells (planned about 80,000) | <= 160,000 | 87,921 synthesized | release-1.0 |
-| utilization over the L at the start | 62% | 62.0% synthesized; the placed design is held to 62 +- 5% (66.2% placed) | place-4, release checkout, `scripts/check_floorplan.tcl` |
-| coverage of lines and branches | >= 90% | 100% and 100% | release-1.0 |
-| mutants caught, all / control | >= 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) | release-1.0 |
-| power at the workload (typical) | none | 357 mW, 290 mW of it charged to the SRAMs (estimate) | release-1.0 |
+| outline (bounding box of the L) | <= 119,930 um2 | 119,929 um2 | release-1.1 |
+| correction latency | <= 6 cycles | 5 cycles | release-1.1, bench workload |
+| throughput | >= 11.6 Gpixel/s | 11.6 Gpixel/s | release-1.1, bench workload |
+| cells (planned about 80,000) | <= 160,000 | 88,384 synthesized (patched RTL) | release-1.1 |
+| utilization over the L | 62% at the start | 62.0% synthesized; 66.2% placed (1.0's placement, held to 62 +- 5%); 67.1% in the final layout | place-4, release checkout, `scripts/check_floorplan.tcl` |
+| coverage of lines and branches | >= 90% | 100% (1,253 of 1,253) and 99.7% (388 of 389; the branch left is the saturation select, which the counter's proof covers) | release-1.1 |
+| mutants caught, all / control | >= 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20) | release-1.1 |
+| power at the workload (typical) | none | 357 mW, 290 mW of it charged to the SRAMs (estimate) | release-1.1 |
+| ECO: start cells moved | 0 | 0 (1,837 cells added, 1,995 nets rerouted) | release-1.1, frozen check |
+| spare cells | about 1% | 1,105 in 85 groups, 1.1% | eco-1 |
+
+Utilization over the L counts the standard cells with taps and tie cells
+(fillers and decaps left out) and the 36 macros, over the L's 102,896 um2 of
+core. Release 1.0's README gave 66.2% for the placed design and route-3's
+record 66.4% for cells without taps; counted this way, 1.0's final layout
+has 66.9% and 1.1's 67.1% (18,471 um2 of cells).
 
 The SRAM has a typical-only Liberty view, so its timing arcs at SS and FF,
 its power and the IR drop that rests on that power are estimates. The worst
@@ -48,14 +60,17 @@ setup and hold paths above do not pass through an SRAM, and the paths that
 do have at least 11 ps of hold and 32 ps of setup slack (`doc/summary.rst`).
 
 Closed: every target of the specification and every check of the sign-off
-command, the project's own checks on the final layout, the four-state and
-scan shift simulations of the final netlist, equivalence of the final
-netlist with the RTL, and the hand-off views with their check.
+command on the ECO configuration, the ECO's own goals (no start cell moved,
+removed fillers and rerouted nets within the bounds of `runs/eco-1.rst`),
+the project's own checks on the ECO's layout, the four-state and scan shift
+simulations of its netlist, equivalence of its netlist with the patched RTL,
+the proof of the saturating count, and the hand-off views of release 1.1
+with their check.
 
 Open, and listed under Open items below: the 4-lane build is simulated and
-placed but not routed, three mutants survive and their proofs at the block's
-pins are undecided, and the equivalence checker gives no answer on one
-changed gate (a listed miss). Hold has 1.4 ps left at the fast corner.
+placed but not routed, three mutants of 1.0 survive and their proofs at the
+block's pins are undecided, and the equivalence checker gives no answer on
+one changed gate (a listed miss). Hold has 1.8 ps left at the fast corner.
 
 ## Layout of the repository
 
@@ -83,15 +98,20 @@ is a tool the project needs and does not carry.
     make tech          # derive the technology without M8, M9 and their vias
     make synth         # synthesis at the slow corner
     make place         # floorplan, macros, pins, grid, scan swap, placement
-    make layout        # clock trees, scan chains in leaf order, routing, routed repair, GDS
-    make bench         # lock, design rules, testbench, mutants and coverage
+    make layout        # release 1.0: clock trees, scan chains in leaf order, routing, routed repair, GDS
+    make eco-src       # the patched copy of the RTL and testbench (build/eco/src)
+    make eco-synth     # synthesis of the patched RTL, the ECO's equivalence reference
+    make eco-layout    # release 1.1: the ECO on release 1.0's routed layout, GDS
+    make bench         # lock, design rules, testbench, mutants and coverage on the patched RTL (bench-1.0: 1.0's)
     make early         # constraints and taps on the placed design
-    make routed        # router log and the routed checks of the sign-off command
-    make own-checks    # GDS layers, SLVT share, floorplan, grid track share and clock-path slew
+    make routed        # router log, the routed and frozen checks of the sign-off command on the ECO's layout (routed-1.0: 1.0's)
+    make own-checks-eco # GDS layers, SLVT share, floorplan and scan, grid track share and clock-path slew of the ECO's layout
     make hold-report   # hold slack by endpoint class, hold buffers by the pin they protect
-    make views         # hand-off views in build/views (GDS, LEF, Liberty, netlists, SPEF, SDC), then their check
-    make regression    # 4-lane benches, bad inputs of the own checks, simulation and equivalence cases, mutant proofs
-    make signoff       # everything from scratch, then the whole sign-off
+    make views-eco     # hand-off views of release 1.1 in build/views-eco, then their check (views: release 1.0's)
+    make eco-pictures  # placement pictures of the ECO's layout
+    make regression    # 4-lane benches, bad inputs of the own checks and of the ECO's tests, simulation and equivalence cases, proofs
+    make signoff       # release 1.0 from scratch, the ECO on it, then the whole sign-off of release 1.1
+    make signoff-1.0   # release 1.0 alone, as it was signed off (signoff/dasyure_fpn.toml)
     make summary       # worst paths by group, grid share of every layer and drop maps of a sign-off run
 
 The test command, which CI runs, is:
@@ -99,46 +119,71 @@ The test command, which CI runs, is:
     make ci
 
 CI runs two lanes side by side (`scripts/ci.sh`), with pinned thread
-counts. One runs the lock comparison, the design rules, the testbench,
-mutants and coverage through the sign-off command on six threads. The other
-derives the technology, synthesizes and lays the block out at full size to
-GDS on eight threads, then runs side by side the early sign-off on the
-placed design, the floorplan and scan check, the routed checks
-(unconstrained endpoints, constraints that match nothing, macros, supplies,
-opens, router DRC and slack, each failing unless `signoff/pending` lists
-it) and the equivalence proof on the final netlist. Each step's output is
-in `build/ci/`, and the run ends with a line `N passed, N failed`. On a
-clean clone of commit 2873461 with an empty `HOME`, `.ci/run` ended with
-8 passed, 0 failed in 30 minutes, the testbench lane and the routed checks
-taking 25 minutes each (run ci-7).
+counts. One synthesizes the patched RTL, then runs the lock comparison, the
+design rules, the testbench, mutants and coverage on the patched RTL through
+the sign-off command on six threads. The other derives the technology,
+synthesizes release 1.0 and lays it out at full size to GDS on eight
+threads, runs the ECO on it, then runs side by side the early sign-off on
+the placed design, the floorplan and scan check on the ECO's layout, the
+routed checks of the ECO configuration (unconstrained endpoints, constraints
+that match nothing, macros, supplies, opens, router DRC, slack and the
+frozen check, each failing unless `signoff/pending` lists it) and the
+equivalence proof of the ECO's netlist with the patched RTL. Each step's
+output is in `build/ci/`, and the run ends with a line `N passed, N failed`.
+On a clean clone of commit a51649c with an empty `HOME`, `.ci/run` ended
+with 10 passed, 0 failed in 38 minutes (run ci-8). The release run of the
+sign-off command took eight threads on the same machine throughout, so
+both lanes ran slower than alone: the testbench lane took 38 minutes and
+the layout lane 29 (ci-7, alone, took 30 minutes with both lanes at 25).
 
 The other steps run outside CI:
 
 | step | where it runs |
 |---|---|
-| own checks on the final layout (GDS layers, SLVT share, grid tracks, clock-path slew) | `make signoff`, `make own-checks` |
-| four-state and scan shift simulations of the final netlist | `make signoff` |
-| hand-off views and their check | `make signoff`, `make views` |
+| own checks on the ECO's layout (GDS layers, SLVT share, floorplan and scan, grid tracks, clock-path slew) | `make signoff`, `make own-checks-eco` |
+| four-state and scan shift simulations of the ECO's netlist | `make signoff` |
+| hand-off views of release 1.1 and their check | `make signoff`, `make views-eco` |
+| release 1.0's testbench, routed checks and sign-off | `make bench-1.0`, `make routed-1.0`, `make signoff-1.0` |
 | testbench on the 4-lane RTL and its two bad inputs | `make regression` |
-| bad inputs of the own checks | `make regression`, `make check-cases` |
+| bad inputs of the own checks and of the ECO's testbench checks | `make regression`, `make check-cases`, `make eco-bench-cases` |
 | netlist simulation cases and the equivalence case | `make regression` |
-| mutant proofs at the units' pins and the register-paired equivalence cases | `make regression` |
+| mutant proofs, the saturating-count proof and its cases, the register-paired equivalence cases | `make regression` |
 
-## Release 1.0
+`make regression` ran whole on a clean clone of commit e7c162d, the release
+1.1 commit: 12 passed, 0 failed in 95 minutes with the layout build (four
+threads, beside the `make signoff` of the same commit).
 
-Version 1.0 is the layout and views of commit 5fb93b1, signed off by run
-release-1.0. The commits after it add only documents and run records.
-Every view rebuilds from a clean
-checkout with the installed tools:
+## Releases
 
-    make tech layout views      # build/views: GDS, LEF, Liberty, netlists, SPEF and SDC
-    make signoff                # the same, with the own checks and the whole sign-off
-    signoff run signoff/dasyure_fpn.toml --release --out build/signoff/release
-    make summary                # paths by group, grid track shares and drop maps of that run
+Release 1.1 is commit e7c162d: release 1.0's layout with the ECO, signed off
+by run release-1.1. The commits after it add only documents and run records.
+Release 1.0 is commit 5fb93b1, signed off by run release-1.0; `make
+signoff-1.0` still rebuilds and signs it off. Every view rebuilds from a
+clean checkout with the installed tools:
+
+    make signoff                # release 1.0's layout, the ECO, own checks, views-eco and the whole sign-off
+    signoff run signoff/dasyure_fpn_eco.toml --release --out build/signoff/release
+    make views-eco              # build/views-eco: GDS, LEF, Liberty, netlists, SPEF and SDC of release 1.1
+    make summary SUMMARY_RUN=build/signoff/release
 
 The views and how to read them are described in `doc/integration.rst`.
 None of them names a path of the build machine or sources a file of a
 tool's installation, which `scripts/check_views.py` checks.
+
+### The ECO
+
+The frozen design stays as it was, so `make layout` still rebuilds release
+1.0's database. Every change to the RTL and the testbench is a patch in
+`eco/` that `make eco-src` applies to a copy, with its own file list
+(`eco/files.f`) and design description (`eco/design.json`). The ECO is a
+script on 1.0's routed database (`scripts/eco/`, run by `tools/eco.tcl`):
+it checks the start's SHA-256, adds the patch logic of `eco/logic` beside
+the registers it reads, stitches its flops and the spare flops into the clk
+chains, routes the changed nets incrementally, repairs what misses and puts
+the fillers back. The ECO's sign-off configuration includes the same locked
+limits, keeps ports, pins, pin order, outline, placement and the clock tree
+frozen against 1.0's `6_final.def`, and has goals of its own
+(`runs/eco-1.rst` derives them).
 
 ## Open items
 
@@ -149,7 +194,7 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   specification assumes for a line-buffer or statistics macro, and the
   offset and variance macros more than their 2 mW, because one master
   serves all 36. That is a bound above the specification's assumption, and
-  the grid meets 3% under it (release-1.0).
+  the grid meets 3% under it (release-1.1).
 - `LANES = 4` is built in the RTL and simulated (run lanes4-1 in
   `runs/lanes4-1.rst`, review items R4 and S5), and its netlist was placed
   on the 8-lane outline (run place-lanes4, review item S4, -48 ps at
@@ -157,21 +202,37 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   cells against the planned 45,000. The sign-off command's mutants and
   coverage run at 8 lanes only, so `fpn_window_split` and the 4-lane
   generate blocks have no mutant or coverage check.
-- Three mutants survive the bench (run release-1.0, 29 of 30 and 18 of 20
-  caught), and none changes what the specification defines at the pins, so
-  none has a test (run mutants-2, `runs/mutants-2.rst`). The offset word-0
-  clear (8) adds 8/64 DN to column 5 of a frame's first beat, where the
-  dither threshold is 40 and the drift still 0, so it rounds away. The wider
-  read hit in the offset store (92) and the gradient gate's clock enable
-  (103) are proved equivalent at their units' pins (`make mutant-proofs`),
-  under assumptions that the RTL asserts in simulation. At the block's pins
-  all three proofs ran out of time, so none is proved there.
+- Four mutants survive the bench on the patched RTL (run release-1.1,
+  28 of 30 and 18 of 20 caught). Three are release 1.0's, and none changes what the
+  specification defines at the pins, so none has a test (run mutants-2,
+  `runs/mutants-2.rst`). The offset word-0 clear (8) adds 8/64 DN to column 5
+  of a frame's first beat, where the dither threshold is 40 and the drift
+  still 0, so it rounds away. The wider read hit in the offset store (92) and
+  the gradient gate's clock enable (103) are proved equivalent at their
+  units' pins (`make mutant-proofs`), under assumptions that the RTL asserts
+  in simulation. At the block's pins all three proofs ran out of time, so
+  none is proved there. The fourth (15) holds bit 29 of the published
+  `CLIPPED` total at 0, which shows only after 2^29 clipped samples in one
+  frame, beyond simulation at the pins; the counter's proof catches it
+  (`make clip-count-proof-case`, run clip-count-proof), and it stays listed
+  with that proof.
+- The saturation of `CLIPPED` is proved on `fpn_clip_count` alone, not at
+  the block's pins, and no simulation reaches it.
+- The testbench checks the update edge of `CLIPPED` only with `m_axis_tready`
+  held high; under output backpressure it checks the count after the block
+  has drained. `s_axil_aresetn` is asserted at one point of a frame only,
+  the run with both resets has no clipped sample before them, and only the
+  dither run's counts are worked out apart from the reference model. The
+  4-lane build was not simulated with the patched testbench.
+- The frozen check counts one removed cell on the ECO's layout, whose
+  netlist differs from 1.0's by fillers only; that cell was not traced
+  (`runs/eco-1.rst`).
 - The equivalence checker gives no answer (rather than a difference) on the
   gate that `make equiv-case-deep` changes in the blend's write-back beat
   counter, a listed miss. The register-paired comparison with Yosys and
   yosys-abc finds it (`make equiv-paired-cases`, mutants-2).
-- Hold at sign-off has 1.4 ps left at the fast corner (release-1.0, route-2
-  had 5.8 ps). The flow's 5 ps margin covers its difference from sign-off at
+- Hold at sign-off has 1.8 ps left at the fast corner (release-1.1; 1.4 ps
+  in release 1.0, 5.8 ps in route-2). The flow's 5 ps margin covers its difference from sign-off at
   99% of the ends (`runs/route-3.rst`), not at every end.
 - At global route the setup paths from `scan_en` to the scan enables cost
   1,087 buffers and 7,287 resizes, because the setup repair after the clock
@@ -181,7 +242,7 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   held at 1 the open timer passes no clock edge through a clock gate, so the
   shift mode's figures in the summary are the sign-off's alone.
 - The sign-off's DRC deck ran on 247 of the die's 1,232 windows, which the
-  command draws (release-1.0).
+  command draws (release-1.1).
 - The floorplan script's bad inputs take five minutes each, and the clock
   slew check's up to three, so they run in `make regression`, not in CI.
 - The grid trials in `scripts/grid_trial/` estimate the drop of other grids
