@@ -328,16 +328,86 @@ fails.
 A fix that uses a spare adds a detour from the path to the spare and back.
 With the platform's signal wire (32 ohm and 0.17 fF per um) and an x1 driver
 of about 4 kohm, a detour of ``2d`` costs ``4 kohm x 0.17 fF x 2d + 0.5 x 32
-ohm x 0.17 fF x (2d)^2``. On a square grid of pitch ``p`` a spare lies at most
-``d = p`` away along the wires. The register file and status, the correction
-and the output stage, where late changes are likeliest and paths run closest
-to the 690 ps period, get ``p = 10`` um, a detour of at most 15 ps (2% of the
-period). Elsewhere ``p = 20`` um costs at most 32 ps (5%). The dense areas
-are the middle 80% in x and y of each of those units' cells, found by query.
-Sites on the grid must lie in a row and 4 um clear of a macro. This gives 85
-groups, 33 of them on the dense grid, and 1,105 cells, 1.1% of the standard
-cells (run eco-1). Each cell goes to the free sites nearest its group's
-point, at most 2 um off.
+ohm x 0.17 fF x (2d)^2``. That is 15 ps at ``d = 10`` um (2% of the 689.6 ps
+period), 32 ps at 20 um (5%) and 340 ps at 125 um, half the period.
+
+The groups sit on a square grid from the die's corner. The register file and
+status, the correction and the output stage, where late changes are
+likeliest and paths run closest to the period, get a pitch of 10 um, and the
+rest of the rows 20 um. The dense areas are the middle 80% in x and y of each
+of those units' cells, found by query. A grid point is used only if it lies
+in a row, 4 um clear of a macro and 4 um in from the row's ends. This gives
+85 groups, 33 of them on the dense grid, and 1,105 cells, 1.1% of the
+standard cells (run eco-1). Each cell goes to the free sites nearest its
+group's point, at most 2 um off.
+
+The grid was meant to keep a spare within one pitch of every cell. It does
+not. ``make spare-reach`` measures, on run eco-1's layout, the Manhattan
+distance from the centre of every standard cell to the centre of the
+nearest spare NAND2. Cells are taken by unit from their instance names, and
+by area for the channels, where a unit's channels are the bounding box of
+its macros less the macros (the pin channels and the gap between the
+tiers). Distances are in um and detours in ps.
+
+===============================  ======  ======  =======  =====  ======  =======
+cells                            count   median  90th     max    detour  detour
+                                                 pct.            median  90th
+===============================  ======  ======  =======  =====  ======  =======
+``u_blend``                      38,680  10.7    36.5     93.4   16      64
+``u_line_buffer``                16,929  53.6    169.4    237.6  104     543
+``u_gradient_gate``              8,769   18.6    123.2    152.9  29      332
+``u_residual_filter``            7,601   9.9     52.6     183.9  14      102
+``u_column_stats``               4,114   41.9    76.2     100.0  76      167
+``u_stream_out``                 2,520   5.4     11.5     41.5   8       17
+``u_offset_store``               2,306   11.9    82.2     92.4   18      185
+``u_stream_in``                  2,015   14.3    23.7     52.0   22      38
+``u_correction``                 1,565   5.9     27.2     44.8   8       45
+``u_axil_regs``                  1,103   12.3    38.8     44.5   18      69
+``u_drift``                      1,060   9.5     45.6     58.6   14      85
+``u_clip_count``                 64      6.2     9.5      10.4   9       14
+top level (buffers, glue, ECO)   14,916  25.9    127.7    237.1  42      351
+channels, column statistics      8,499   38.9    68.8     100.0  69      145
+channels, line buffer            22,988  85.4    168.9    237.6  195     540
+channels, offsets and variances  7,749   39.4    74.7     92.6   71      162
+all channels                     39,236  51.5    145.0    237.6  99      426
+===============================  ======  ======  =======  =====  ======  =======
+
+The nearest spare of any kind is at most 8 um nearer at the median, and at
+the 90th percentile too except in the correction (9.2 um against 27.2), so
+the NAND2 figures stand for the group. In the middle column and the arm the
+medians lie within the pitch, except the register file's 12.3 um against 10.
+The 90th percentiles exceed it in every unit but ``u_clip_count``, because
+a share of most units' cells sits in the channels next to them (19% of the
+blend's, 21% of the register file's, 54% of the gradient gate's). The macro
+areas hold two groups in all, at (70, 90) and (270, 90) um, where a pin
+channel crosses the gap between the tiers. A pin channel's rows are 9.9 um
+long between the 2 um halos, so the two 4 um clearances leave a window about
+2 um wide on the channel's centre line. The 20 um grid's columns lie at 10
+um plus multiples of 20 and miss all 11 windows, and the dense areas do not
+reach the channels. A metal-only fix in the line buffer's channels therefore
+costs 195 ps of detour at their median and 540 ps, 78% of the period, at
+their 90th percentile, and is possible only on a path with that much slack.
+
+The next release that changes base layers should put the channel groups on
+the centre line of every pin channel, at a pitch ``s`` along it, in place of
+the die-corner grid there. A cell in a 14 um channel then lies at most 7 um
+across and ``s / 2`` along from a group, so ``s = 26`` um keeps every channel
+cell within 20 um, the coarse grid's bound, and ``s = 21`` um puts exactly
+four groups beside each 84 um macro. That is 72 more groups (936 cells, 99
+um2) on the 11 channels, which hold 10,043 um2 of fillers and decaps in run
+eco-1, and 72 more flops for the clk chains. The clearances can stay, since
+the centre line lies inside the window, and no group has to go into the halos
+or beside the tap cells at the row ends. Only where the channel grid starts
+changes.
+
+``make spare-reach`` also measures this as a trial on run eco-1's layout,
+with the extra groups taken as points on the centre lines. The 90th
+percentile then falls to 13.9 um for the line buffer, 21.1 um for the
+gradient gate, 12.8 um for the column statistics and 15.0 um over all the
+channels (23 ps). No cell lies farther than 32.3 um from a spare NAND2. The
+farthest sit in the gap between the tiers above two back-to-back macros, up
+to 24 um across from a centre line, and in the correction band under the
+arm's outermost macros.
 
 Checks
 ------

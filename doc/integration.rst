@@ -265,8 +265,15 @@ that change metal only (run eco-1). Each group holds one scan flop
 LVT. The group's ``TIELO`` drives every gate input and the flop's ``D``, and the
 gate outputs are open. Group ``N`` is named ``spare_NNN_ROLE`` (for example
 ``spare_012_nand2_1``, ``spare_012_tie`` for its tie net). The floorplan notes
-give the grid: 10 um over the register file and status, the correction and
-the output stage, and 20 um elsewhere in the rows.
+give the grid (10 um over the register file and status, the correction and
+the output stage, 20 um elsewhere in the rows) and its measured reach. In the
+middle column and the arm half of each unit's cells have a spare NAND2 within
+about one pitch, but the channels between the macros hold only two groups.
+A tenth of the line buffer's cells lie more than 169 um from a spare NAND2,
+where the detour to it and back costs about 540 ps of the 689.6 ps period
+(run eco-1's layout, measured by ``make spare-reach``). A metal-only fix in
+the macro channels is therefore possible only on a path with that much
+slack.
 
 A spare flop is stitched into a ``clk`` chain, with ``SE`` on ``scan_en`` and
 its clock on the leaf whose buffer is nearest, so it shifts like any other flop

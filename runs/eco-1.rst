@@ -49,7 +49,8 @@ scan                     behind a flop of the same leaf, then the cut points
                          scan inputs rewired, 11 through a new buffer
 route and repair         incremental global and detailed route of the
                          changed nets, extraction, repair of the ends that
-                         miss (2 buffers, 2 resized ECO cells)
+                         miss (2 buffers, 2 resized ECO cells, 1 hold
+                         buffer, 1 tie in place of a start cell's)
 fillers                  160,730 put back under their names, 1,966 left out
                          under new cells, 2,494 new ``ECO_FILL_*``
 =======================  =====================================================
@@ -59,9 +60,32 @@ sites wide covers at most ``w + 1`` fillers, and the 1,922 new cells take
 14,254 sites, so at most 16,176 fillers go. A rerouted net has a pin of a new
 cell (5,910 signal pins) or one of the 314 start-cell pins that the ECO
 reconnects (280 scan inputs and 34 data inputs), so at most 6,224 nets are
-rerouted. The frozen check counts 1 cell removed, where the netlists differ
-by fillers only; its count of removed cells leaves fillers out, and the one
-it counts was not traced.
+rerouted.
+
+The frozen check counts 1,837 cells added and 1 removed. We compared its
+dumps of both sides from run release-1.1 (the instance lists and netlists
+``frozen/start.txt``, ``start.v``, ``final.txt`` and ``final.v``). By name,
+1,922 cells are new and only fillers are gone. In the start's netlist every
+cell other than fillers, decaps and taps has a pin connected, and in the
+final one 86 have none: the 85 spare TIEHI, whose outputs are open, and the
+TIELO ``u_line_buffer.g_slot[0].g_quarter[2].u_sram.u_macro_53`` (at
+219.348, 167.670 um, FN), which ties ``wd_in[123]`` of that line-buffer
+macro low in 1.0. The counts fit a comparison of connected cells only. The
+1,837 are the 1,922 new cells less the 85 TIEHI, and the one removed cell is
+that tie.
+
+The edit scripts never touch the tie. They take out only fillers and lock
+every other start cell, and the database that the edit saves before its
+repair (``5_eco_edits.odb``) still has the tie on its net. The router's
+timing repair that follows gave the pin a new TIELO,
+``u_line_buffer.g_slot[0].g_quarter[2].u_sram.u_macro_21159`` (at 219.942,
+167.400 um, FS, 0.6 um to the right and one row down), and moved the net
+onto it. The edit's log reports one cell added at a tie in that step. The
+old tie was locked, so it kept its name, master and place and the placement
+check passed, but nothing is connected to it now. The new tie is one of the
+four repair cells among the 1,922, with two slew buffers and a hold buffer.
+The pin is still tied low. The unloaded tie is harmless, and a release that
+changes base layers can delete it.
 
 First trial
 -----------
@@ -102,29 +126,32 @@ edge, and at the top of the middle column. The spare groups (blue) follow the
 grid, at 10 um over the output stage at the arm's left end and over the
 middle column, and at 20 um elsewhere (``make eco-pictures``).
 
-===============================  ====================  ====================
-figure                           release-1.0           eco-1
-===============================  ====================  ====================
-cells added / removed            (start)               1,837 / 1 (frozen
-                                                       check); 1,922 new and
-                                                       1,966 fillers out by
-                                                       the DEFs
-cells resized / moved            (start)               0 / 0
-nets rerouted                    (start)               1,995
-setup func SS / TT / FF (ps)     +9.1 / +108.0 /       +7.6 / +109.8 /
-                                 +153.1                +152.6
-hold func SS / TT / FF (ps)      +6.9 / +4.4 / +1.4    +7.5 / +6.0 / +1.8
-setup shift SS / TT / FF (ns)    +6.56 / +6.67 / +6.74 +6.48 / +6.63 / +6.70
-hold shift SS / TT / FF (ps)     +6.9 / +4.4 / +1.4    +7.5 / +6.0 / +1.8
-power at the workload, typical   356.6 mW              357.1 mW (estimate)
-IR drop VDD / VSS                2.19% / 2.32%         2.19% / 2.32%
-                                                       (estimate)
-utilization over the L           66.9%                 67.1%
-SLVT share                       12.17%                11.97%
-clock-path slew SS / TT / FF     67.3 / 60.7 / 58.3 ps 67.3 / 60.7 / 58.4 ps
-router violations                0                     0
-standard cells (SLVT script)     100,825               102,814
-===============================  ====================  ====================
+===============================  =====================  =====================
+figure                           release-1.0            eco-1
+===============================  =====================  =====================
+cells added / removed            (start)                1,837 / 1 (frozen
+                                                        check, connected cells
+                                                        only; the 1 is the tie
+                                                        that repair replaced);
+                                                        1,922 new and 1,966
+                                                        fillers out by the
+                                                        DEFs
+cells resized / moved            (start)                0 / 0
+nets rerouted                    (start)                1,995
+setup func SS / TT / FF (ps)     +9.1 / +108.0 /        +7.6 / +109.8 /
+                                 +153.1                 +152.6
+hold func SS / TT / FF (ps)      +6.9 / +4.4 / +1.4     +7.5 / +6.0 / +1.8
+setup shift SS / TT / FF (ns)    +6.56 / +6.67 / +6.74  +6.48 / +6.63 / +6.70
+hold shift SS / TT / FF (ps)     +6.9 / +4.4 / +1.4     +7.5 / +6.0 / +1.8
+power at the workload, typical   356.6 mW               357.1 mW (estimate)
+IR drop VDD / VSS                2.19% / 2.32%          2.19% / 2.32%
+                                                        (estimate)
+utilization over the L           66.9%                  67.1%
+SLVT share                       12.17%                 11.97%
+clock-path slew SS / TT / FF     67.3 / 60.7 / 58.3 ps  67.3 / 60.7 / 58.4 ps
+router violations                0                      0
+standard cells (SLVT script)     100,825                102,814
+===============================  =====================  =====================
 
 Release 1.0's timing figures are those of run r3a, the sign-off of the
 route-3 layout that release-1.0 rebuilt byte for byte. Utilization is the

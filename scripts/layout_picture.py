@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture of a DEF: cell density in grey, macros, the outline and
-marked cells, without routing, written as a PNG."""
+"""Placement picture of a DEF, written as a PNG."""
 
 import argparse
 import re

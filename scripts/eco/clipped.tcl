@@ -1,10 +1,4 @@
 # CLIPPED patch logic into the 1.0 database
-#
-# The patch netlist (eco/logic, synthesized on its own) reads 1.0 registers at
-# their QN pins and port inputs behind their buffers, and patches the next
-# state of three response registers in front of their D pins. Its registers
-# keep their names and become scan flops; other cells and nets get the eco1_
-# prefix.
 
 set block [ord::get_db_block]
 set db [ord::get_db]

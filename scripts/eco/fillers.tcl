@@ -1,11 +1,4 @@
 # Fillers around the ECO
-#
-# The 1.0 layout has a filler in every free site. They are taken out for the
-# edits, so that new cells find room, and put back afterwards under their own
-# names, all but those that a new, resized or moved cell now covers. Every
-# cell is one row high, so a filler is checked against its own row only. The gaps
-# that those leave are filled anew under the prefix ECO_FILL_. The start cells
-# are locked meanwhile, so that placement and repair move none of them.
 
 proc eco_fillers_remove {} {
   set block [ord::get_db_block]
@@ -18,6 +11,7 @@ proc eco_fillers_remove {} {
       lappend ::eco_fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
     } else {
       dict set ::eco_start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+      # Start cells are locked so that placement and repair move none of them.
       if { [$inst getPlacementStatus] eq "PLACED" } {
         $inst setPlacementStatus LOCKED
         lappend ::eco_locked $inst
@@ -63,6 +57,7 @@ proc eco_fillers_restore {fill_masters} {
     set library_cell [$db findMaster $master]
     set x1 [expr {$x + [$library_cell getWidth]}]
     set covered 0
+    # Every cell is one row high, so a filler is checked against its own row only.
     if { [dict exists $changed $y] } {
       foreach span [dict get $changed $y] {
         lassign $span cx0 cx1

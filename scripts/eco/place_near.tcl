@@ -1,18 +1,12 @@
 # Start places of new cells, between their drivers and loads
-#
-# Each new cell goes to the mean of the pins that it connects to, old cells'
-# places fixed and new cells' updated in rounds, so that a chain of new gates
-# spreads between the registers at its ends. Old pins weigh four times as
-# much, so that a tap's first gate stays beside the register it reads rather
-# than drifting towards the middle of the patch and loading that register
-# with a long wire. The router's placer then makes
-# the places legal.
 
 proc eco_inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Old pins weigh four times as much, so that a tap's first gate stays beside
+# the register it reads and does not load it with a long wire.
 proc eco_place_near {insts {rounds 20} {old_weight 4}} {
   set new [dict create]
   foreach inst $insts {

@@ -1,11 +1,4 @@
 # Clock leaves and scan chains for the ECO's new flops
-#
-# Each new flop takes an ungated clk leaf near it (see below), since each new
-# sink slows its leaf, and goes into the clk chain right behind an old flop on
-# that leaf, so that its scan hop stays inside one leaf. The cut points
-# between the seven clk chains then move so that the chains end within one
-# flop of each other; chain 7 runs on s_axil_aclk and takes none. Chains keep
-# their ports and end flops.
 
 set block [ord::get_db_block]
 set new_flops [concat $eco_flops $spare_flops]

@@ -1,10 +1,4 @@
 # Spare cell groups for metal-only fixes
-#
-# A group is the block's scan flop and a few gates of each common kind, all
-# LVT, with every input on the group's TIELO and every output open. Groups sit
-# on a grid over the rows, at a finer pitch over the units that late changes
-# are likeliest to reach (doc/floorplan.rst derives both pitches). The spare
-# flops are stitched into the clk chains with the ECO's own flops.
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -109,6 +109,7 @@ is a tool the project needs and does not carry.
     make hold-report   # hold slack by endpoint class, hold buffers by the pin they protect
     make views-eco     # hand-off views of release 1.1 in build/views-eco, then their check (views: release 1.0's)
     make eco-pictures  # placement pictures of the ECO's layout
+    make spare-reach   # distance from each unit's cells to the nearest spare, on the ECO's layout (build/eco/spare_reach.txt)
     make regression    # 4-lane benches, bad inputs of the own checks and of the ECO's tests, simulation and equivalence cases, proofs
     make signoff       # release 1.0 from scratch, the ECO on it, then the whole sign-off of release 1.1
     make signoff-1.0   # release 1.0 alone, as it was signed off (signoff/dasyure_fpn.toml)
@@ -224,9 +225,19 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   the run with both resets has no clipped sample before them, and only the
   dither run's counts are worked out apart from the reference model. The
   4-lane build was not simulated with the patched testbench.
-- The frozen check counts one removed cell on the ECO's layout, whose
-  netlist differs from 1.0's by fillers only; that cell was not traced
-  (`runs/eco-1.rst`).
+- The frozen check counts one removed cell on the ECO's layout. It is the
+  1.0 tie `u_line_buffer.g_slot[0].g_quarter[2].u_sram.u_macro_53` (a
+  `TIELOx1` on that macro's `wd_in[123]`), which the router's repair after
+  the edits replaced by a new tie beside it. The old tie keeps its place but
+  has no pin connected (run eco-1, ECO notes).
+- Spare cells reach the middle column and the arm, but the channels between
+  the macros hold two of the 85 groups. A tenth of the line buffer's cells
+  lie more than 169 um from a spare NAND2 (543 ps of detour, 79% of the
+  period), and of the gradient gate's 123 um, the column statistics' 76 um
+  and the offset store's 82 um (run eco-1's layout, `make spare-reach`). A
+  metal-only fix there needs that much slack. The floorplan notes derive
+  groups on the channels' centre lines for the next release that changes
+  base layers.
 - The equivalence checker gives no answer (rather than a difference) on the
   gate that `make equiv-case-deep` changes in the blend's write-back beat
   counter, a listed miss. The register-paired comparison with Yosys and
