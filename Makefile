@@ -23,6 +23,11 @@ include tools/equiv.mk
 # Release 1.1 ECO on the 1.0 layout
 include scripts/eco.mk
 include tools/eco.mk
+include tools/eco12_bench.mk
+include scripts/spare_reach.mk
+
+# Release 1.2: a metal-only ECO on the 1.1 layout
+include tools/eco12.mk
 
 # Register-paired equivalence and mutant proofs, with open tools
 include scripts/equiv_paired.mk
@@ -41,25 +46,33 @@ include scripts/checks.mk
 # Figures of the timing, IR and track-usage summary
 include scripts/summary.mk
 
-.PHONY: all tech lint bench bench-1.0 early check-floorplan check-floorplan-1.0 routed routed-1.0 ci regression \
-        signoff signoff-run signoff-1.0 signoff-run-1.0 fourstate-final scan-shift-final fourstate-eco scan-shift-eco \
-        own-checks-eco views-eco eco-route-check clean
+.PHONY: all tech lint bench bench-1.1 bench-1.0 early check-floorplan check-floorplan-1.1 check-floorplan-1.0 \
+        routed routed-1.1 routed-1.0 ci regression signoff signoff-run signoff-1.1 signoff-run-1.1 signoff-1.0 \
+        signoff-run-1.0 fourstate-final scan-shift-final fourstate-eco scan-shift-eco fourstate-eco12 \
+        scan-shift-eco12 own-checks-eco views-eco own-checks-eco12 views-eco12 eco-route-check eco12-route-check clean
 
-all: eco-layout
+all: eco12-layout
 
 tech: platform
 	scripts/check_tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# Release 1.1 is the ECO on the 1.0 layout (ECO_CONFIG); release 1.0 keeps its
-# own configuration and targets (CONFIG, the *-1.0 targets).
-ECO_CONFIG = signoff/dasyure_fpn_eco.toml
-ECO_DEF    = $(ECO_RESULTS)/6_final.def
-ECO_V      = $(ECO_RESULTS)/6_final.v
+# Release 1.2 is the metal-only ECO on the 1.1 layout (ECO12_CONFIG). Releases
+# 1.1 and 1.0 keep their configurations and targets (*-1.1 and *-1.0).
+ECO12_CONFIG = signoff/dasyure_fpn_eco12.toml
+ECO12_DEF    = $(ECO12_RESULTS)/6_final.def
+ECO12_V      = $(ECO12_RESULTS)/6_final.v
+ECO_CONFIG   = signoff/dasyure_fpn_eco.toml
+ECO_DEF      = $(ECO_RESULTS)/6_final.def
+ECO_V        = $(ECO_RESULTS)/6_final.v
 
 # testbench, mutants, coverage, design rules and the lock, on RTL only
-bench: eco-src
+bench: eco12-src
 	signoff lock
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(NUM_CORES)
+	signoff run $(ECO12_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(NUM_CORES)
+
+bench-1.1: eco-src
+	signoff lock
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench-1.1 -j $(NUM_CORES)
 
 bench-1.0:
 	signoff lock
@@ -72,7 +85,10 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(NUM_CORES)
 
 # Floorplan and scan targets: on the ECO's layout, and on 1.0's placement
-check-floorplan: eco-layout
+check-floorplan: eco12-layout
+	DESIGN_DEF=$(ECO12_DEF) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-1.1: eco-layout
 	DESIGN_DEF=$(ECO_DEF) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan-1.0: $(PLACED_DEF)
@@ -86,8 +102,14 @@ eco-route-check:
 	scripts/check_router_log.sh build/flow/logs/asap7/dasyure_fpn/$(ECO_VARIANT)/6_0_eco.log signoff/pending \
 	  dasyure_fpn_eco
 
-routed: eco-layout eco-route-check
-	signoff run $(ECO_CONFIG) --only $(ROUTED_CHECKS),frozen --out build/signoff/routed -j $(NUM_CORES)
+eco12-route-check:
+	scripts/check_router_log.sh $(ECO12_LOGS)/6_1_route.log signoff/pending dasyure_fpn_eco12
+
+routed: eco12-layout eco12-route-check
+	signoff run $(ECO12_CONFIG) --only $(ROUTED_CHECKS),frozen --out build/signoff/routed -j $(NUM_CORES)
+
+routed-1.1: eco-layout eco-route-check
+	signoff run $(ECO_CONFIG) --only $(ROUTED_CHECKS),frozen --out build/signoff/routed-1.1 -j $(NUM_CORES)
 
 routed-1.0: layout
 	scripts/check_router_log.sh build/flow/logs/asap7/dasyure_fpn/base/5_2_route.log signoff/pending
@@ -102,7 +124,7 @@ ci:
 # Every step runs, so that one failure does not hide the next.
 REGRESSION_STEPS = bench-lanes4 bench-lanes8 bench-lanes4-cases check-cases sim-cases equiv-case \
                    mutant-proofs mutant-proof-cases equiv-paired-cases clip-count-proof clip-count-proof-case \
-                   eco-bench-cases
+                   eco-bench-cases eco12-bench-cases
 
 regression:
 	@passed=0; failed=0; \
@@ -127,25 +149,48 @@ fourstate-eco: eco-layout
 scan-shift-eco: eco-layout
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_V)
 
-# Own checks and hand-off views of the ECO's layout
+fourstate-eco12: eco12-layout
+	$(MAKE) --no-print-directory fourstate NETLIST=$(ECO12_V)
+
+scan-shift-eco12: eco12-layout
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO12_V)
+
+# Own checks and hand-off views of the ECOs' layouts
 own-checks-eco: eco-layout
 	$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) CASES_DEF=$(ECO_DEF) CHECKS_WORK=build/checks-eco
 
 views-eco: eco-layout
 	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_RESULTS) VIEWS_DIR=build/views-eco
 
-# The whole sign-off: release 1.0's layout from scratch, the ECO on it, the
-# project's own checks on the ECO's layout and the sign-off command on the
-# ECO's configuration. Every step runs; the command runs last.
-SIGNOFF_STEPS = tech layout $(PLACED_DEF) eco-synth eco-layout eco-route-check own-checks-eco fourstate-eco \
-                scan-shift-eco equiv-eco views-eco signoff-run
+own-checks-eco12: eco12-layout
+	$(MAKE) --no-print-directory own-checks RESULTS=$(ECO12_RESULTS) CASES_DEF=$(ECO12_DEF) CHECKS_WORK=build/checks-eco12
+
+views-eco12: eco12-layout
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO12_RESULTS) VIEWS_DIR=build/views-eco12
+
+# The whole sign-off: release 1.0's layout from scratch, the 1.1 ECO on it,
+# the 1.2 ECO on that, the project's own checks on the 1.2 layout and the
+# sign-off command on its configuration. Every step runs; the command runs
+# last.
+SIGNOFF_STEPS = tech layout $(PLACED_DEF) eco-layout eco12-synth eco12-layout eco12-route-check own-checks-eco12 \
+                fourstate-eco12 scan-shift-eco12 equiv-eco12 views-eco12 signoff-run
 
 # The command writes the run's figures to runs/signoff.csv.
 signoff-run:
-	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --record
+	signoff run $(ECO12_CONFIG) -j $(NUM_CORES) --record
 
 signoff:
 	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS)"
+
+# Release 1.1 alone, as it was signed off
+SIGNOFF_STEPS_1.1 = tech layout $(PLACED_DEF) eco-synth eco-layout eco-route-check own-checks-eco fourstate-eco \
+                    scan-shift-eco equiv-eco views-eco signoff-run-1.1
+
+signoff-run-1.1:
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --out build/signoff/dasyure_fpn_eco
+
+signoff-1.1:
+	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS_1.1)"
 
 # Release 1.0 alone, as it was signed off
 SIGNOFF_STEPS_1.0 = tech layout $(PLACED_DEF) own-checks fourstate-final scan-shift-final equiv-final views signoff-run-1.0
@@ -168,4 +213,4 @@ signoff-steps:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/views build/views-eco build/eco
+	rm -rf build/synth build/flow build/signoff build/views build/views-eco build/views-eco12 build/eco build/eco12

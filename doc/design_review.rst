@@ -285,3 +285,76 @@ design. The findings are E1 to E7.
        other flop.
      - Run eco-1: the structure check of the ECO configuration passes with
        the spares and no new allowance
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2 (``REVISION`` and a sticky clip flag as a metal-only
+ECO on the 1.1 layout, built from the spare cells) was read with the
+requirements and the 1.1 design. The findings are M1 to M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Every spare flop is on a ``clk`` leaf, and the register clock holds a
+       write for one of its cycles, which two ``clk`` edges see. A clear
+       formed from the handshake acts on both: a clipped beat on the first
+       edge is cleared on the second, and a read on the write's edge returns
+       bit 3 after the write and bits 2:0 before it. Taken from
+       ``s_axil_awvalid`` or ``s_axil_wvalid`` (760 ps input delay), the path
+       to the next ``clk`` edge (689.6 ps) fails by about 90 ps.
+     - high
+     - The clear is formed from the write registers alone. A second spare
+       flop (``clip_write_seen``) holds a write of 1 to bit 3 until ready
+       falls, so the clear acts once, on the edge after the write, as the
+       error bits' clear does.
+     - ``test=registers``, ``errors``, ``reset_core``, ``reset_axil`` and the
+       bad inputs of ``make eco12-bench-cases``; the ECO's sign-off timing
+       (run eco-2)
+   * - M2
+     - Routing a few nets in place moves neighbours and clock trunks, hold at
+       FF has 1.8 ps on ``est_offset[39]`` to ``in_offset[39]``, and no hold
+       buffer can be added. A tapped net is routed again whole, so one with
+       wires on M6 or M7 changes a held mask.
+     - high
+     - The changed nets are routed in a session in which every other net is
+       special and fixed, clock nets included, and only nets without a shape
+       on M6 or M7, found by query, are tapped. The rerouted-net bound comes
+       from that list.
+     - Run eco-2: the frozen check (layers M6, V5, M7, V6) and the four hold
+       ends before and after
+   * - M3
+     - Every spare input sits on the group's TIELO, so a NAND2 used as an
+       inverter gives a constant 1, an AOI21 used as a NOR2 ignores A1, and
+       an XOR2 used as an inverter buffers.
+     - high
+     - An input that the function doesn't use goes to the level that doesn't
+       control the gate: TIEHI for a NAND2 or XOR2 used as an inverter and
+       for A2 of an AOI21 used as a NOR2, TIELO for a NOR2 used as an
+       inverter and for A2 of an OAI21 used as a NAND2.
+     - ``make equiv-eco12``: the ECO's netlist against the patched RTL
+   * - M4
+     - The make rules apply every ``eco/*.patch`` in sorted order, so a 1.2
+       patch there either fails on 1.0's sources or folds into 1.1's copy and
+       changes 1.1's netlist and layout hash.
+     - high
+     - Release 1.2's patches and patch logic live in ``eco/1.2``, and 1.1's
+       patches are applied by name.
+     - ``make signoff`` from a clean checkout, which checks both start
+       hashes
+   * - M5
+     - Chains 0 to 2 hold 4,313 flops and chains 3 to 6 hold 4,312, so a used
+       spare flop taken out of its chain, as the integration notes said,
+       leaves 4,311 and breaks the one-flop balance.
+     - low
+     - A used spare flop stays in its chain. Only its ``D`` is rewired, and
+       ``SI``, ``SE`` and its hop are kept. The integration notes say so.
+     - The floorplan and scan check and the scan shift simulation of the 1.2
+       netlist (run eco-2)

@@ -281,12 +281,18 @@ and is counted in the chain lengths. Its ``D`` is tied low and its ``QN`` feeds
 only the next flop's ``SI``.
 
 A metal-only ECO uses a spare as follows. The gate's inputs are cut from the
-tie net (its ``M1`` and via stack to the input pin) and wired to the new
-signals, and its output is wired to the load. A spare flop is taken out of its
-chain by joining its ``SI`` net to its ``QN`` load, so that its chain shifts
-one flop fewer and the test program must follow, and its ``D`` is cut from the
-tie. Its clock stays on its leaf. Base layers, the fillers
-and every other cell stay as they are.
+tie net and wired to the new signals, and its output is wired to the load.
+An input that the function doesn't use goes to the level that doesn't
+control the gate, from the group's ``TIEHI`` or ``TIELO``. A used spare flop
+stays in its chain: only its ``D`` is cut from the tie and wired to the new
+logic, and its ``SI``, ``SE``, clock and hop to the next flop stay as they
+are, so that the chain lengths, the one-flop balance between chains and the
+test program are unchanged. Its ``QN`` then also drives the new loads. Base
+layers, the fillers and every other cell stay as they are. A net that gains
+or loses a pin is routed again whole, so a group can be used only if its tie
+net has no wire on M6 or M7: in 36 of the 85 groups the tie runs on M6 or M7
+to the group's flop beside its leaf buffer, which leaves those groups' gates
+out of reach of a change that holds the grid's layers (run eco-2).
 
 Power
 -----

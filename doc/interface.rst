@@ -137,7 +137,8 @@ offset   name            fields (reset value)
 0x018    ``PROCESS_Q``   [15:0] ``Q`` (16)
 0x01C    ``VAR_P0``      [15:0] ``P0``, variance written by the reset clear (65,535)
 0x040    ``STATUS``      [0] ``WIDTH_ERROR``, [1] ``START_ERROR``,
-                         [2] ``OUTSIDE_ERROR``, write 1 to clear;
+                         [2] ``OUTSIDE_ERROR``, [3] ``CLIP_SEEN`` (from release
+                         1.2, see the specification), write 1 to clear;
                          [8] ``CLEARING``, [9] ``PASS``, [10] ``IN_FRAME``,
                          read-only
 0x044    ``FRAMES``      blends done, 32 bits, wraps
@@ -147,12 +148,19 @@ offset   name            fields (reset value)
 0x050    ``ID``          0x4650_4E31
 0x054    ``CLIPPED``     clipped output samples of the last complete frame (see
                          the specification), 32 bits, saturates; from release 1.1
+0x058    ``REVISION``    [15:8] major and [7:0] minor release number, 0x0000_0102;
+                         from release 1.2
 =======  ==============  ============================================================
 
 Fields read back as written. Unused bits read 0 and ignore writes. The core
 takes out-of-range settings as the nearest legal value: ``WIDTH32`` below 2 as
 2 and above 256 as 256, ``HEIGHT`` below 6 as 6, ``CLIP`` of 0 as 1 and above
 8 as 8, ``STRIDE`` and ``N_MIN`` of 0 as 1.
+
+Firmware tells the releases apart by ``REVISION``. Release 1.2 reads 0x0000_0102
+there with ``OKAY``, and a write there changes nothing and answers ``OKAY``.
+Releases 1.0 and 1.1 answer ``SLVERR`` at 0x058, and 1.0 also at 0x054.
+``ID`` is 0x4650_4E31 in every release.
 
 Resets at the ports
 -------------------

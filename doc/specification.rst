@@ -125,6 +125,51 @@ closing beat's output transfer at E5. The count takes two stages after E3
 because the clipped flags of the eight samples are registered beside their
 lanes before they are added.
 
+Clip flag
+~~~~~~~~~
+
+From release 1.2, ``STATUS[3]`` (``CLIP_SEEN``) is a sticky flag for the
+same samples. Every sample that ``CLIPPED`` counts sets it, and it stays set
+until software writes 1 to it. Firmware polls it to learn whether any frame
+since its last clear was clipped, since ``CLIPPED`` holds only the last
+complete frame. With ``CORRECT`` at 0 nothing is clipped, so the flag is never
+set.
+
+The clear follows the rules of the error bits. A write to ``STATUS`` with
+``wstrb[0]`` and ``wdata[3]`` high, accepted on the ``s_axil_aclk`` edge W,
+clears the flag on the ``clk`` edge W + 1, the edge on which it clears bits
+2:0. It acts once, and the register clock's hold of the write changes
+nothing. We take the edges W + 1 and W + 2 as the cycle of the clearing
+write. A clipped sample that sets the flag on either of them leaves it set,
+and one that set it on edge W or earlier is cleared.
+
+=========================================  ======================================
+event                                      ``STATUS[3]``
+=========================================  ======================================
+clipped beat accepted at edge E0           1 from edge E0 + 5
+read accepted at edge E0 + 5 or earlier    the value before the beat
+read accepted at edge E0 + 6 or later      1
+write of 1 accepted at edge W              0 from edge W + 1, unless a clipped
+                                           beat sets it on edge W + 1
+read accepted at edge W                    the value before the write
+read accepted at edge W + 2 or later       the value after the clear
+write of 0, or with ``wstrb[0]`` low       unchanged
+``rst_n`` asserted                         0 from the second ``clk`` edge of the
+                                           reset, and read as 0 while the status
+                                           is hidden
+``s_axil_aresetn`` alone                   unchanged
+=========================================  ======================================
+
+A write is accepted on the ``s_axil_aclk`` edge on which ``awvalid``,
+``awready``, ``wvalid`` and ``wready`` are all high. Because ``s_axil_aresetn``
+lowers ``awready`` from the first edge that samples it low and must stay low
+for 8 cycles, every accepted write was accepted before the register
+interface's reset registers rise, so its clear always acts, on bit 3 and
+bits 2:0 alike. That holds for a write accepted on the very edge that first
+samples the reset low, whose response is then dropped. A write still pending
+when the reset arrives is never accepted and clears nothing. The flag's own
+value is reset by ``rst_n`` alone.
+
 Pipeline
 ~~~~~~~~
 

@@ -1,11 +1,7 @@
 #!/usr/bin/env bash
 # CI steps in two lanes side by side, each step's output in build/ci/STEP.log
-#
-# The RTL lane synthesizes the patched RTL and runs the testbench, mutants
-# and coverage on it; the layout lane builds release 1.0's layout, runs the
-# ECO on it, then runs the checks on the placed 1.0 design and on the ECO's
-# routed design side by side. Thread counts are pinned so that the lanes
-# stay within the machine's cores and runs repeat exactly.
+# Thread counts are pinned, so that the lanes stay within the machine's cores
+# and runs repeat exactly.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,7 +11,7 @@ mkdir -p "$logs"
 make="make --no-print-directory"
 
 # Post-layout steps must not remake the layout, and run side by side
-built="-o finish -o layout -o place -o eco-layout -o eco-synth"
+built="-o finish -o layout -o place -o eco-layout -o eco12-layout -o eco12-synth"
 
 step() {
   local name=$1
@@ -31,7 +27,7 @@ step() {
 rtl_lane() {
   # the derived platform comes from the layout lane's first step
   while [ ! -f "$logs/tech.status" ]; do sleep 2; done
-  step eco-synth eco-synth NUM_CORES=4
+  step eco12-synth eco12-synth NUM_CORES=4
   step bench bench NUM_CORES=6
 }
 
@@ -45,13 +41,17 @@ layout_lane() {
   if [ "$(cut -d' ' -f1 "$logs/eco-layout.status")" != pass ]; then
     return
   fi
+  step eco12-layout eco12-layout NUM_CORES=8
+  if [ "$(cut -d' ' -f1 "$logs/eco12-layout.status")" != pass ]; then
+    return
+  fi
   step placed-def $built build/flow/results/asap7/dasyure_fpn/base/3_place.def
   step early $built early NUM_CORES=2 &
   step check-floorplan $built check-floorplan &
   step routed $built routed NUM_CORES=4 &
   # the patched synthesis comes from the RTL lane
-  while [ ! -f "$logs/eco-synth.status" ]; do sleep 5; done
-  step equiv-eco $built equiv-eco EQUIV_THREADS=2 &
+  while [ ! -f "$logs/eco12-synth.status" ]; do sleep 5; done
+  step equiv-eco12 $built equiv-eco12 EQUIV_THREADS=2 &
   wait
 }
 
@@ -61,7 +61,7 @@ wait
 
 passed=0
 failed=0
-for name in tech eco-synth bench layout eco-layout placed-def early check-floorplan routed equiv-eco; do
+for name in tech eco12-synth bench layout eco-layout eco12-layout placed-def early check-floorplan routed equiv-eco12; do
   echo "== $name"
   if [ -f "$logs/$name.log" ]; then
     cat "$logs/$name.log"

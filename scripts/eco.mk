@@ -1,10 +1,8 @@
 # Release 1.1 ECO: the patched copy of the RTL and testbench
-#
-#   make eco-src      rtl/ and tb/ copied to build/eco/src with eco/*.patch applied
 
 ECO_WORK    = build/eco
 ECO_SRC     = $(ECO_WORK)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
 
 $(ECO_SRC)/.patched: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*.f rtl/models/*.v tb/*.sv)
 	rm -rf $(ECO_SRC)
@@ -17,6 +15,24 @@ $(ECO_SRC)/.patched: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*.f rtl/models/*.v t
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/.patched
+
+# Release 1.2: its own patches on a copy of 1.1's patched sources
+ECO12_WORK    = build/eco12
+ECO12_SRC     = $(ECO12_WORK)/src
+ECO12_PATCHES = eco/1.2/rtl.patch eco/1.2/tb.patch
+
+$(ECO12_SRC)/.patched: $(ECO_SRC)/.patched $(ECO12_PATCHES)
+	rm -rf $(ECO12_SRC)
+	mkdir -p $(ECO12_WORK)
+	cp -r $(ECO_SRC) $(ECO12_SRC)
+	rm -f $(ECO12_SRC)/.patched
+	for patch in $(ECO12_PATCHES); do \
+	  echo "applying $$patch"; patch --no-backup-if-mismatch -s -d $(ECO12_SRC) -p1 < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: eco12-src
+eco12-src: $(ECO12_SRC)/.patched
 
 # The patch netlist as Tcl lists for the edit
 $(abspath $(ECO_WORK))/patch/patch_cells.tcl: $(abspath $(ECO_WORK))/patch/fpn_eco_clipped.v scripts/eco/patch_netlist.py

@@ -66,6 +66,35 @@ def read_def(path):
     return die, components
 
 
+def read_wires(path, names):
+    """Centre lines of the named nets' routed segments, in um."""
+    units = 1000
+    wires = []
+    section = False
+    current = None
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        elif line.startswith("NETS "):
+            section = True
+        elif line.startswith("END NETS"):
+            break
+        elif section:
+            match = re.match(r"\s+- (\S+)", line)
+            if match:
+                current = match.group(1) if match.group(1) in names else None
+                continue
+            if current is None:
+                continue
+            match = re.search(r"(?:ROUTED|NEW) M\d+ \( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (-?\d+|\*) (-?\d+|\*)", line)
+            if match:
+                x0, y0, x1, y1 = match.groups()
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                wires.append(tuple(int(v) / units for v in (x0, y0, x1, y1)))
+    return wires
+
+
 def inside(polygon, xs, ys):
     result = np.zeros(xs.shape, dtype=bool)
     count = len(polygon)
@@ -100,13 +129,29 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--mark", action="append", default=[],
                         help="PREFIX=COLOUR: cells whose name starts with PREFIX, drawn as dots")
+    parser.add_argument("--cells", action="append", default=[],
+                        help="FILE=COLOUR: cells named in FILE's first column, drawn as larger dots")
+    parser.add_argument("--nets", action="append", default=[],
+                        help="FILE=COLOUR: routed wires of the nets named in FILE, one a line")
+    parser.add_argument("--window", help="X0,Y0,X1,Y1 in um: draw this part of the die alone")
     args = parser.parse_args()
+
+    def listed(item):
+        path, colour = item.split("=")
+        if colour not in MARKS:
+            raise SystemExit(f"unknown colour {colour}")
+        names = {line.split()[0] for line in open(path) if line.strip()}
+        if not names:
+            raise SystemExit(f"{path}: no names")
+        return names, MARKS[colour]
 
     sizes = read_sizes(args.lef)
     die, components = read_def(args.def_file)
     xs = [x for x, _ in die]
     ys = [y for _, y in die]
     left, bottom, right, top = min(xs), min(ys), max(xs), max(ys)
+    if args.window:
+        left, bottom, right, top = (float(value) for value in args.window.split(","))
     scale = args.width / (right - left)
     height = int(round((top - bottom) * scale))
     width = args.width
@@ -121,6 +166,8 @@ def main():
         if colour not in MARKS:
             raise SystemExit(f"unknown colour {colour}")
         prefixes.append((prefix, MARKS[colour]))
+    named_cells = [listed(item) for item in args.cells]
+    big_marks = []
     missing = set()
     for name, master, x, y, orient in components:
         if master not in sizes:
@@ -138,6 +185,9 @@ def main():
             if name.startswith(prefix):
                 marks.append((x + w / 2, y + h / 2, colour))
                 break
+        for names, colour in named_cells:
+            if name in names:
+                big_marks.append((x + w / 2, y + h / 2, colour))
         column = int((x + w / 2 - left) * scale)
         row = height - 1 - int((y + h / 2 - bottom) * scale)
         if 0 <= column < width and 0 <= row < height:
@@ -158,6 +208,10 @@ def main():
     for x, y, w, h in macros:
         c0, c1 = int((x - left) * scale), int((x + w - left) * scale)
         r0, r1 = height - int((y + h - bottom) * scale), height - int((y - bottom) * scale)
+        c0, c1 = max(0, min(width, c0)), max(0, min(width, c1))
+        r0, r1 = max(0, min(height, r0)), max(0, min(height, r1))
+        if c0 >= c1 or r0 >= r1:
+            continue
         image[r0:r1, c0:c1] = COLOURS["macro"]
         image[r0:r1, [c0, max(c0, c1 - 1)]] = COLOURS["macro_edge"]
         image[[r0, max(r0, r1 - 1)], c0:c1] = COLOURS["macro_edge"]
@@ -165,13 +219,30 @@ def main():
     outline[1:, :] |= core[1:, :] != core[:-1, :]
     outline[:, 1:] |= core[:, 1:] != core[:, :-1]
     image[outline] = COLOURS["outline"]
-    for x, y, colour in marks:
-        column = int((x - left) * scale)
-        row = height - 1 - int((y - bottom) * scale)
-        image[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = colour
+    for item in args.nets:
+        names, colour = listed(item)
+        wires = read_wires(args.def_file, names)
+        if not wires:
+            raise SystemExit(f"{item}: none of its nets has wires in {args.def_file}")
+        for x0, y0, x1, y1 in wires:
+            steps = int(max(abs(x1 - x0), abs(y1 - y0)) * scale) + 1
+            for step in range(steps + 1):
+                x = x0 + (x1 - x0) * step / steps
+                y = y0 + (y1 - y0) * step / steps
+                column = int((x - left) * scale)
+                row = height - 1 - int((y - bottom) * scale)
+                if 0 <= column < width and 0 <= row < height:
+                    image[row, column] = colour
+    for size, points in ((1, marks), (3, big_marks)):
+        for x, y, colour in points:
+            column = int((x - left) * scale)
+            row = height - 1 - int((y - bottom) * scale)
+            if 0 <= column < width and 0 <= row < height:
+                image[max(0, row - size):row + size + 1, max(0, column - size):column + size + 1] = colour
 
     write_png(args.png, image.astype(np.uint8))
-    print(f"{args.png}: {width} x {height} px, {len(components)} cells, {len(macros)} macros, {len(marks)} marked")
+    print(f"{args.png}: {width} x {height} px, {len(components)} cells, {len(macros)} macros, "
+          f"{len(marks) + len(big_marks)} marked")
 
 
 if __name__ == "__main__":
