@@ -37,6 +37,56 @@ its taps and scan hops (253), 1,105 spare cells and 4 repair cells. The scan
 chains are 4,313 or 4,312 flops long (see Scan), and the spare cells are
 described under Spare cells.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes metal only. Every cell, filler and tap of release 1.1
+keeps its master and place, and M6, M7, V5 and V6 keep every shape, so the
+stepping needs new masks for M1 to M5 and V0 to V4 alone (run eco-2). Two
+register fields are new:
+
+==================  ===========================================================
+field               function
+==================  ===========================================================
+``REVISION``        0x058, read-only: [15:8] major and [7:0] minor release
+                    number, 0x0000_0102. A write there is ignored with OKAY.
+``STATUS[3]``       ``CLIP_SEEN``: set by every output sample that ``CLIPPED``
+                    counts, cleared by a write of 1 on the edge on which bits
+                    2:0 clear, reset by ``rst_n`` alone, read as 0 while the
+                    status is hidden (specification, "Clip flag")
+==================  ===========================================================
+
+Firmware tells the releases apart by the answer at 0x058: 0x0000_0102 with
+OKAY in 1.2, and SLVERR in 1.0 and 1.1. Release 1.0 also answers SLVERR at
+0x054. ``ID`` is the same in all three.
+
+The change uses 72 spare cells of 15 groups: three spare flops, 25 NAND2,
+17 NOR2 (2 of them as inverters), 11 inverters, 11 OAI21 as NAND2 and 5
+AOI21 as NOR2. Five groups' TIEHI now drive inputs that their gate's
+function leaves unused. 136 nets have new wiring, on M2 to M5. The used
+spare flops stay in their chains, so the chains keep their lengths (4,313
+flops in chains 0 to 2, 4,312 in chains 3 to 6, 233 in chain 7). The spares
+left for the next metal-only change are these, by kind:
+
+==========  ====  ======================  ======================
+kind        used  left, tie below M6      left, tie on M6 or M7
+==========  ====  ======================  ======================
+NAND2       25    73                      72
+NOR2        17    81                      72
+inverter    11    87                      72
+buffer      0     49                      36
+AOI21       5     44                      36
+OAI21       11    38                      36
+XOR2        0     49                      36
+flop        3     46                      36
+==========  ====  ======================  ======================
+
+Spares in the last column belong to the 36 groups whose tie net runs on M6
+or M7 (see Spare cells), which a change that holds those layers can't use.
+Over the register file only groups 53 and 58 are usable. Group 53 has an
+inverter, an AOI21, an XOR2, a buffer and its flop left, and group 58 an
+inverter, two NOR2, an AOI21, an XOR2, a buffer and its flop.
+
 Outline and layers
 ------------------
 

@@ -157,18 +157,21 @@ write of 0, or with ``wstrb[0]`` low       unchanged
 ``rst_n`` asserted                         0 from the second ``clk`` edge of the
                                            reset, and read as 0 while the status
                                            is hidden
-``s_axil_aresetn`` alone                   unchanged
+``s_axil_aresetn`` alone                   unchanged; a write of 1 accepted on
+                                           the edge that first samples it low
+                                           leaves bit 3 set
 =========================================  ======================================
 
 A write is accepted on the ``s_axil_aclk`` edge on which ``awvalid``,
-``awready``, ``wvalid`` and ``wready`` are all high. Because ``s_axil_aresetn``
-lowers ``awready`` from the first edge that samples it low and must stay low
-for 8 cycles, every accepted write was accepted before the register
-interface's reset registers rise, so its clear always acts, on bit 3 and
-bits 2:0 alike. That holds for a write accepted on the very edge that first
-samples the reset low, whose response is then dropped. A write still pending
-when the reset arrives is never accepted and clears nothing. The flag's own
-value is reset by ``rst_n`` alone.
+``awready``, ``wvalid`` and ``wready`` are all high, and its response
+``bvalid`` rises on that edge. Bit 3 is cleared by an accepted write whose
+response rises. ``s_axil_aresetn`` affects a clear in flight in two ways. A
+write still pending when the reset arrives (``awready`` high but the valids
+dropped) is never accepted and clears nothing. A write accepted on the very
+edge that first samples the reset low gets no response, and it leaves bit 3
+set, while it still clears bits 2:0 as in releases 1.0 and 1.1, whose clear
+follows the acceptance alone. The flag's own value is reset by ``rst_n``
+alone.
 
 Pipeline
 ~~~~~~~~

@@ -71,10 +71,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# A net is routed again when it gains or loses a pin: the 40 tapped nets,
-# the 5 nets into the patched D pins, the patch's 50 inner nets, the 2 spare
-# flops' outputs, and at most a TIELO and a TIEHI net for each of the 9 groups
-# used (runs/eco-2.rst).
+# A net is routed again when it gains or loses a pin: the 45 tapped nets,
+# the patch's 72 new nets (67 inside it and 5 into the patched D pins), the
+# 3 spare flops' outputs, and at most a TIELO and a TIEHI net for each of the
+# 12 groups used (runs/eco-2.rst).
 [[goal]]
 figure = "nets_rerouted"
-max = 115
+max = 144

@@ -60,22 +60,25 @@ diff -ruN a/rtl/fpn_axil_regs.sv b/rtl/fpn_axil_regs.sv
    endfunction
  
    function automatic logic [31:0] merge(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strobe);
-@@ -318,6 +321,31 @@
+@@ -318,6 +321,34 @@
      end
    end
  
 +  // sticky clip flag
-+  // The clear is taken from the write registers alone, since the handshake's
-+  // valid inputs arrive too late for a clk register. clip_write_seen holds a
-+  // write of 1 until ready falls, so the clear acts once, on the clk edge
-+  // after the write, as the error bits' clear does.
++  // The clear is taken from registers of the register clock alone, since the
++  // handshake's valid inputs arrive too late for a clk register. The write
++  // response marks the accepted write: clip_write_seen holds a write of 1
++  // from its ready cycle, and the clear acts on the clk edge after the
++  // response rises, once, as the error bits' clear does. A write accepted on
++  // the edge that first samples s_axil_aresetn low gets no response and
++  // leaves the flag set.
 +  logic clip_write;
 +  logic clip_write_seen;
 +  logic clip_clear;
 +  logic clip_seen;
 +
 +  assign clip_write = write_ready & ~rst_axil & (write_address == STATUS) & write_strobe[0] & write_data[3];
-+  assign clip_clear = clip_write_seen & ~write_ready & ~rst_axil;
++  assign clip_clear = clip_write_seen & s_axil_bvalid;
 +
 +  always_ff @(posedge clk) begin
 +    clip_write_seen <= clip_write;
@@ -92,7 +95,7 @@ diff -ruN a/rtl/fpn_axil_regs.sv b/rtl/fpn_axil_regs.sv
    // read channel
    logic        read_ready;
    logic        read_fire;
-@@ -352,12 +380,13 @@
+@@ -352,12 +383,13 @@
        NOISE_R: read_value = noise_r_value;
        PROCESS_Q: read_value = process_q_value;
        VAR_P0: read_value = var_p0_value;

@@ -144,7 +144,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
      end
      if (rst_sample && !rst_prev) begin
        core_release_edge = cycle;
-@@ -566,11 +570,31 @@
+@@ -566,11 +570,32 @@
    bit [1:0]  r_fire_resp;
    longint    write_handshake_cycle = -1;
    longint    read_handshake_cycle = -1;
@@ -158,8 +158,9 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
 +  endfunction
 +
 +  // STATUS write-one-to-clear. CLIP_SEEN clears on the edge after the
-+  // write's, so reads see it clear from the second.
-+  function automatic void take_status_clear(bit [31:0] data, bit [3:0] strobe);
++  // write's, so reads see it clear from the second, and only for a write
++  // that gets its response.
++  function automatic void take_status_clear(bit [31:0] data, bit [3:0] strobe, bit answered = 1'b1);
 +    if (!strobe[0])
 +      return;
 +    foreach (cand[i]) begin
@@ -171,13 +172,13 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
 +        if (data[2])
 +          cand[i].outside_error = 1'b0;
 +      end
-+      if (data[3])
++      if (data[3] && answered)
 +        cand[i].clear_clip_seen(cycle + 2);
 +    end
    endfunction
  
    function automatic void take_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
-@@ -581,15 +605,8 @@
+@@ -581,15 +606,8 @@
        write_log.push_back('{index, shadow[index], 1'b1});
      end else begin
        write_log.push_back('{index, 32'd0, 1'b0});
@@ -195,7 +196,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
      end
    endfunction
  
-@@ -610,16 +627,39 @@
+@@ -610,16 +628,39 @@
        keep_candidates(keep);
    endfunction
  
@@ -236,21 +237,22 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
        read_known = 1'b0;
      else if (index == 21) begin
        read_known = 1'b0;
-@@ -644,6 +684,13 @@
+@@ -644,6 +685,14 @@
        axil_checks_on = 1'b1;
      if (!arst) begin
        if (arst_prev) begin
 +        // A write can still be accepted on the edge that first samples the
-+        // reset. Its response is dropped, but a clear of STATUS acts.
++        // reset. Its response is dropped, so it clears bits 2:0 but not
++        // CLIP_SEEN.
 +        if (s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1 && s_axil_wready === 1'b1) begin
 +          reset_write_cycle = cycle;
 +          if (s_axil_awaddr[11:2] == 16)
-+            take_status_clear(s_axil_wdata, s_axil_wstrb);
++            take_status_clear(s_axil_wdata, s_axil_wstrb, 1'b0);
 +        end
          axil_reset_edge = acycle;
          axil_reset_clk = cycle;
          for (int i = 0; i < SETTINGS; i++)
-@@ -705,6 +752,8 @@
+@@ -705,6 +754,8 @@
              fail($sformatf("read data %h, expected %h", s_axil_rdata, read_expect));
            if (read_clipped)
              check_clipped_read(s_axil_rdata);
@@ -259,7 +261,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
            read_outstanding = 1'b0;
            r_fire_cycle = cycle;
            r_fire_data = s_axil_rdata;
-@@ -1028,6 +1077,7 @@
+@@ -1028,6 +1079,7 @@
      bit [31:0] drift;
      bit [31:0] id;
      bit [31:0] clipped;
@@ -267,7 +269,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
      int        keep[$];
      read_reg(ADDR_STATUS, status);
      read_reg(ADDR_FRAMES, frames);
-@@ -1035,6 +1085,7 @@
+@@ -1035,6 +1087,7 @@
      read_reg(ADDR_DRIFT, drift);
      read_reg(ADDR_ID, id);
      read_reg(ADDR_CLIPPED, clipped);
@@ -275,7 +277,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
      foreach (cand[i])
        if (status === cand[i].status_word() && frames === cand[i].frames &&
            drift === 32'(cand[i].drift))
-@@ -1068,6 +1119,62 @@
+@@ -1068,6 +1121,62 @@
        fail($sformatf("%s: CLIPPED %0d, expected %0d", where, value, want));
    endtask
  
@@ -338,7 +340,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
    // lines below low_lines at 0 DN, lines from high_from on at 16,383 DN, the rest at 1,000 DN
    function automatic void rail_field(int low_lines, int high_from);
      clear_field();
-@@ -1531,6 +1638,7 @@
+@@ -1531,6 +1640,7 @@
      send_frame(beats, height);
      quiet_check("good frame at the end");
      clipped_in_error_frames();
@@ -346,7 +348,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
    endtask
  
    // Every beat from the tuser beat to the closing tlast beat counts towards
-@@ -1584,6 +1692,56 @@
+@@ -1584,6 +1694,56 @@
      set_setting(REG_CONTROL, 3);
    endtask
  
@@ -403,7 +405,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
    // the source runs frames until told to stop; hold keeps it between frames
    bit stop_source = 1'b0;
    bit hold_source = 1'b0;
-@@ -1626,7 +1784,7 @@
+@@ -1626,7 +1786,7 @@
        axil_read(address, value, resp, done);
        if (read_handshake_cycle > reset_start + 16) begin
          $display("note: read of %h fell after rst_n, not judged", address);
@@ -412,7 +414,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
          fail($sformatf("read of %h during rst_n returned %h", address, value));
        end
      end
-@@ -1647,7 +1805,7 @@
+@@ -1647,7 +1807,7 @@
      while (cycle < core_release_edge + 100)
        tick();
      read_reg(ADDR_STATUS, status);
@@ -421,7 +423,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
        fail($sformatf("STATUS %h during the clear, expected CLEARING alone", status));
    endtask
  
-@@ -1730,14 +1888,14 @@
+@@ -1730,14 +1890,14 @@
      clipped_across_core_reset();
    endtask
  
@@ -439,7 +441,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
        begin
          repeat (4 - reset_edge) tick();
          rst_n <= 1'b0;
-@@ -1746,18 +1904,21 @@
+@@ -1746,18 +1906,21 @@
        end
      join
      if (read_handshake_cycle != core_reset_edge + reset_edge - 1)
@@ -464,7 +466,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
        bit [31:0] total;
        bit [31:0] value;
        clear_field();
-@@ -1779,11 +1940,18 @@
+@@ -1779,11 +1942,18 @@
          begin
            while (!(cand[0].in_frame && cand[0].line == 6))
              tick();
@@ -488,7 +490,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
          end
        join
        quiet_check("frame cut by rst_n");
-@@ -1902,6 +2070,84 @@
+@@ -1902,6 +2072,84 @@
        fail("bench: the frame across s_axil_aresetn clipped as many samples as the one before");
      expect_clipped("frame across s_axil_aresetn", cand[0].clipped);
      quiet_check("frame across s_axil_aresetn");
@@ -542,8 +544,8 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
 +
 +  // CLIP_SEEN is status, so s_axil_aresetn alone leaves it, here in a frame
 +  // that clips nothing. A clearing write accepted on the edge that first
-+  // samples the reset clears it, and one still pending when the reset arrives
-+  // clears nothing.
++  // samples the reset gets no response and clears OUTSIDE_ERROR alone, and
++  // one still pending when the reset arrives clears nothing.
 +  task automatic clip_flag_across_axil_reset();
 +    clip_flag_set_frame();
 +    clear_field();
@@ -563,7 +565,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
 +
 +    clip_flag_set_frame();
 +    axil_reset_with_clear(1'b1);
-+    expect_status_bits("clearing write accepted on the first edge of s_axil_aresetn", 4'h0);
++    expect_status_bits("clearing write accepted on the first edge of s_axil_aresetn", 4'h8);
 +    quiet_check("clearing write accepted on the first edge of s_axil_aresetn");
 +
 +    clip_flag_set_frame();
@@ -573,7 +575,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
    endtask
  
    // random legal settings for a small frame
-@@ -1983,10 +2229,13 @@
+@@ -1983,10 +2231,13 @@
            s_axil_aresetn <= 1'b1;
          end
        join
@@ -589,7 +591,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
        join
        stop_source_loop();
        hold_source = 1'b0;
-@@ -1997,6 +2246,63 @@
+@@ -1997,6 +2248,63 @@
        send_frame(width32 * 4, height);
        quiet_check($sformatf("both resets, case %0d", i));
      end
@@ -653,7 +655,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2238,8 +2544,9 @@
+@@ -2238,8 +2546,9 @@
      bit [31:0] value;
      bit [1:0]  resp;
      bit        done;
@@ -665,7 +667,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
  
      // reset values
      for (int i = 0; i < SETTINGS; i++)
-@@ -2258,7 +2565,7 @@
+@@ -2258,7 +2567,7 @@
        int index;
        do
          index = $urandom_range(1023, 0);
@@ -674,7 +676,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
        unmapped.push_back(12'(index * 4));
      end
      foreach (unmapped[i]) begin
-@@ -2277,7 +2584,14 @@
+@@ -2277,7 +2586,14 @@
      write_reg(ADDR_DRIFT, $urandom());
      write_reg(ADDR_ID, $urandom());
      write_reg(ADDR_CLIPPED, $urandom());
@@ -690,7 +692,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
      quiet_check("read-only writes");
  
      // address or data first
-@@ -2341,6 +2655,7 @@
+@@ -2341,6 +2657,7 @@
      w1c_continuous();
      start_of_frame_sweeps();
      clipped_update_sweep();
@@ -698,7 +700,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
    endtask
  
    // A read accepted on the fifth edge after the closing beat's, the edge
-@@ -2397,6 +2712,152 @@
+@@ -2397,6 +2714,152 @@
      set_setting(REG_CONTROL, 3);
    endtask
  
@@ -851,7 +853,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
    // ---------------------------------------------------------------------------
    // tall frames, clipped fields and end columns
    // ---------------------------------------------------------------------------
-@@ -2665,7 +3126,8 @@
+@@ -2665,7 +3128,8 @@
  
      // Against the half-DN set exactly 16 samples a line clip at either rail:
      // at 0 DN the columns at +0.5 DN where y + c is odd (a = 1), at 16,383 DN
@@ -861,7 +863,7 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
      set_geometry(2, 8);
      settle();
      for (int rails = 0; rails < 4; rails++) begin
-@@ -2678,12 +3140,14 @@
+@@ -2678,12 +3142,14 @@
        want = (rails == 0 || rails == 1) ? 16 * 8 : 16 * 6;
        if (rails == 3) begin
          set_setting(REG_CONTROL, 0);

@@ -183,10 +183,11 @@ proc eco_read_accept {} {
 set tap_registers {
   rst_axil_n       rst_axil
   read_address_n   u_axil_regs.read_address
-  write_ready_n   u_axil_regs.write_ready
-  write_address_n u_axil_regs.write_address
-  write_strobe_n  u_axil_regs.write_strobe[0]
-  write_data_n    u_axil_regs.write_data[3]
+  write_ready_n    u_axil_regs.write_ready
+  write_address_n  u_axil_regs.write_address
+  write_strobe_n   u_axil_regs.write_strobe[0]
+  write_data_n     u_axil_regs.write_data[3]
+  s_axil_bvalid_n  u_axil_regs.s_axil_bvalid
   rst_status_n     rst_status
   reset_pin_n      reset_pin
   reset_tree_n     reset_tree

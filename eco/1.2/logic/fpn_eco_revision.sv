@@ -11,6 +11,7 @@ module fpn_eco_revision (
   input  logic [9:0] write_address_n,
   input  logic       write_strobe_n,
   input  logic       write_data_n,
+  input  logic       s_axil_bvalid_n,
   input  logic       s_axil_awvalid,
   input  logic       s_axil_wvalid,
 
@@ -67,7 +68,7 @@ module fpn_eco_revision (
   logic clip_seen;
 
   assign clip_write = ~write_ready_n & ~rst_axil & (write_address == STATUS) & ~write_strobe_n & ~write_data_n;
-  assign clip_clear = clip_write_seen & write_ready_n & ~rst_axil;
+  assign clip_clear = clip_write_seen & ~s_axil_bvalid_n;
 
   always_ff @(posedge clk) begin
     clip_write_seen <= clip_write;
