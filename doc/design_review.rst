@@ -336,9 +336,11 @@ requirements and the 1.1 design. The findings are M1 to M5.
        an XOR2 used as an inverter buffers.
      - high
      - An input that the function doesn't use goes to the level that doesn't
-       control the gate: TIEHI for a NAND2 or XOR2 used as an inverter and
-       for A2 of an AOI21 used as a NOR2, TIELO for a NOR2 used as an
-       inverter and for A2 of an OAI21 used as a NAND2.
+       control the gate. The edit uses only substitutes whose unused input
+       is held low, a NOR2 as an inverter, an OAI21 as a NAND2 (A2) and an
+       XOR2 as a buffer, and the script stops on any other. A TIEHI that
+       gains its first connection counts as an added cell in the frozen
+       check (5 in a trial that used NAND2 and AOI21 substitutes).
      - ``make equiv-eco12``: the ECO's netlist against the patched RTL
    * - M4
      - The make rules apply every ``eco/*.patch`` in sorted order, so a 1.2

@@ -54,3 +54,13 @@ eco-pictures:
 	python3 scripts/layout_picture.py $(ECO_RESULTS)/6_final.def $(ECO_WORK)/layout.png $(PICTURE_LEFS) --width 640
 	python3 scripts/layout_picture.py $(ECO_RESULTS)/6_final.def $(ECO_WORK)/layout_eco.png $(PICTURE_LEFS) \
 	  --width 1000 $(ECO_MARKS)
+
+# Pictures of release 1.2: the placement, and the register file's area with
+# the used spares (yellow), the other spares (blue) and the new wires (red)
+.PHONY: eco12-pictures
+eco12-pictures:
+	awk 'NR > 1 {print $$3}' $(ECO12_RESULTS)/eco_spares.txt > $(ECO12_WORK)/used_spares.txt
+	python3 scripts/layout_picture.py $(ECO12_RESULTS)/6_final.def $(ECO12_WORK)/layout.png $(PICTURE_LEFS) --width 640
+	python3 scripts/layout_picture.py $(ECO12_RESULTS)/6_final.def $(ECO12_WORK)/layout_eco.png $(PICTURE_LEFS) \
+	  --width 600 --window 100,0,215,200 --mark spare_=blue --cells $(ECO12_WORK)/used_spares.txt=yellow \
+	  --nets $(ECO12_RESULTS)/eco_nets.txt=red

@@ -288,18 +288,31 @@ foreach spare $spares {
 }
 
 # What a patch cell may use: the spare kind, its pins and the level of each
-# input that the function doesn't use. A tie must not control the gate: a
-# NAND2 as an inverter takes TIEHI, an AOI21 as a NOR2 takes A2 high.
+# input that the function doesn't use. A tie must not control the gate, so
+# an unused input of a NOR2 used as an inverter, of an OAI21 used as a NAND2
+# (A2) and of an XOR2 used as a buffer stays on the group's TIELO. Uses that
+# need a high input (a NAND2 or XOR2 as an inverter, an AOI21 as a NOR2) are
+# left out: a TIEHI that gains its first connection counts as an added cell
+# in the frozen check, which compares connected cells.
 set substitution_penalty 10.0
 set uses {
-  inv   {{inv {A A Y Y} {} 0} {nor2 {A A Y Y} {B lo} 1} {nand2 {A A Y Y} {B hi} 1} {xor2 {A A Y Y} {B hi} 1}}
+  inv   {{inv {A A Y Y} {} 0} {nor2 {A A Y Y} {B lo} 1}}
   buf   {{buf {A A Y Y} {} 0} {xor2 {A A Y Y} {B lo} 1}}
   nand2 {{nand2 {A A B B Y Y} {} 0} {oai21 {A A1 B B Y Y} {A2 lo} 1}}
-  nor2  {{nor2 {A A B B Y Y} {} 0} {aoi21 {A A1 B B Y Y} {A2 hi} 1}}
+  nor2  {{nor2 {A A B B Y Y} {} 0}}
   aoi21 {{aoi21 {A1 A1 A2 A2 B B Y Y} {} 0}}
   oai21 {{oai21 {A1 A1 A2 A2 B B Y Y} {} 0}}
   xor2  {{xor2 {A A B B Y Y} {} 0}}
   flop  {{flop {D D QN QN} {} 0}}
+}
+dict for {kind choices} $uses {
+  foreach choice $choices {
+    foreach {pin level} [lindex $choice 2] {
+      if { $level ne "lo" } {
+        utl::error FLW 820 "ECO: $kind on [lindex $choice 0] would need $pin at $level."
+      }
+    }
+  }
 }
 
 # Fixed ends: the tapped drivers and the patched D pins
@@ -637,19 +650,6 @@ proc eco_connect {iterm net} {
   dict set ::changed_nets [$net getName] $net
 }
 
-# Each group's TIEHI drives a net of its own once a use needs it.
-proc eco_tie_high {group} {
-  set name [format "spare_%03d_tie_high" $group]
-  set net [$::block findNet $name]
-  if { $net == "NULL" } {
-    set net [odb::dbNet_create $::block $name]
-    set tiehi [$::block findInst [format "spare_%03d_tiehi" $group]]
-    $tiehi setDoNotTouch 0
-    eco_connect [$tiehi findITerm H] $net
-  }
-  return $net
-}
-
 dict for {name picked} $choice {
   lassign $picked spare use
   lassign $spare inst skind group sx sy
@@ -665,11 +665,6 @@ dict for {name picked} $choice {
       continue
     }
     eco_connect [$inst findITerm [dict get $pin_map $pin]] [eco_patch_net $net]
-  }
-  foreach {pin level} $ties {
-    if { $level eq "hi" } {
-      eco_connect [$inst findITerm $pin] [eco_tie_high $group]
-    }
   }
 }
 
