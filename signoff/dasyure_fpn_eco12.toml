@@ -73,8 +73,8 @@ max = 0
 
 # A net is routed again when it gains or loses a pin: the 45 tapped nets,
 # the patch's 72 new nets (67 inside it and 5 into the patched D pins), the
-# 3 spare flops' outputs, and the tie net of each of the 15 groups used
+# 3 spare flops' outputs, and the tie net of each of the 14 groups used
 # (runs/eco-2.rst).
 [[goal]]
 figure = "nets_rerouted"
-max = 135
+max = 134

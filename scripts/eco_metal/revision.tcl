@@ -419,6 +419,15 @@ while { [llength $front] } {
   }
 }
 
+# A tapped net is routed again whole, and its old loads see the new wire:
+# 1.1's tap buffers also drive 1.1's gates, one of which had the design's
+# worst slew in run release-1.1 (eco1__0536_/B, 305 ps against 320). So
+# every tapped net counts four times at least.
+foreach {port direction} $patch_ports {
+  if { $direction eq "input" && [dict exists $net_weight $port] && [dict get $net_weight $port] < 4 } {
+    dict set net_weight $port 4
+  }
+}
 foreach {port direction} $patch_ports {
   if { [string match rdata_* $port] } {
     dict set net_weight $port 40

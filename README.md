@@ -72,16 +72,25 @@ placed but not routed, three mutants of 1.0 survive and their proofs at the
 block's pins are undecided, and the equivalence checker gives no answer on
 one changed gate (a listed miss). Hold has 1.8 ps left at the fast corner.
 
+**Release 1.2, in sign-off.** Release 1.2 adds `REVISION` (0x058, reads
+0x0000_0102) and `STATUS[3]` (`CLIP_SEEN`, a sticky flag of clipped output
+samples) as a metal-only ECO on the routed 1.1 layout: no cell is added,
+removed, moved or resized, and M6, M7, V5 and V6 keep every shape, so only
+the masks of M1 to M5 and V0 to V4 change. The change is built from 75
+spare cells of 15 groups (`runs/eco-2.rst`). Its configuration is
+`signoff/dasyure_fpn_eco12.toml`. Until its `make signoff` and release run
+are recorded here, release 1.1 above is the signed-off release.
+
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
 | `tb/` | reference model and self-checking testbench |
-| `eco/` | release 1.1 ECO: patches to the RTL and testbench, the patched file list and design description, the patch logic that the ECO adds to the 1.0 layout |
+| `eco/` | release 1.1 ECO: patches to the RTL and testbench, the patched file list and design description, the patch logic that the ECO adds to the 1.0 layout; `eco/1.2/` holds release 1.2's, applied on 1.1's |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | flow settings and our floorplan, macro, pin, grid and scan hooks |
-| `scripts/` | technology derivation, the project's own checks, and the ECO's edit scripts (`scripts/eco/`) |
+| `scripts/` | technology derivation, the project's own checks, and the ECOs' edit scripts (`scripts/eco/` for 1.1, `scripts/eco_metal/` for the metal-only 1.2) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan notes, design review, integration notes (`doc/integration.rst`), timing, IR and track-usage summary (`doc/summary.rst`) |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -102,16 +111,21 @@ is a tool the project needs and does not carry.
     make eco-src       # the patched copy of the RTL and testbench (build/eco/src)
     make eco-synth     # synthesis of the patched RTL, the ECO's equivalence reference
     make eco-layout    # release 1.1: the ECO on release 1.0's routed layout, GDS
-    make bench         # lock, design rules, testbench, mutants and coverage on the patched RTL (bench-1.0: 1.0's)
+    make eco12-src     # release 1.2's patches on a copy of 1.1's patched sources (build/eco12/src)
+    make eco12-synth   # synthesis of the 1.2 RTL, the equivalence reference
+    make eco12-layout  # release 1.2: spare cells wired on 1.1's routed layout, changed nets routed with all else held, GDS
+    make equiv-eco12   # the 1.2 netlist against the 1.2 RTL, spare flops paired by name
+    make bench         # lock, design rules, testbench, mutants and coverage on the 1.2 RTL (bench-1.1, bench-1.0)
     make early         # constraints and taps on the placed design
-    make routed        # router log, the routed and frozen checks of the sign-off command on the ECO's layout (routed-1.0: 1.0's)
-    make own-checks-eco # GDS layers, SLVT share, floorplan and scan, grid track share and clock-path slew of the ECO's layout
+    make routed        # router log, the routed and frozen checks of the sign-off command on the 1.2 layout (routed-1.1, routed-1.0)
+    make own-checks-eco12 # GDS layers, SLVT share, floorplan and scan, grid track share and clock-path slew of the 1.2 layout (own-checks-eco: 1.1's)
     make hold-report   # hold slack by endpoint class, hold buffers by the pin they protect
-    make views-eco     # hand-off views of release 1.1 in build/views-eco, then their check (views: release 1.0's)
-    make eco-pictures  # placement pictures of the ECO's layout
+    make views-eco12   # hand-off views of release 1.2 in build/views-eco12, then their check (views-eco: 1.1's, views: 1.0's)
+    make eco-pictures  # placement pictures of the 1.1 layout (eco12-pictures: 1.2's, with the used spares and new wires)
     make spare-reach   # distance from each unit's cells to the nearest spare, on the ECO's layout (build/eco/spare_reach.txt)
     make regression    # 4-lane benches, bad inputs of the own checks and of the ECO's tests, simulation and equivalence cases, proofs
-    make signoff       # release 1.0 from scratch, the ECO on it, then the whole sign-off of release 1.1
+    make signoff       # release 1.0 from scratch, the 1.1 and 1.2 ECOs on it, then the whole sign-off of release 1.2
+    make signoff-1.1   # release 1.1 alone, as it was signed off (signoff/dasyure_fpn_eco.toml)
     make signoff-1.0   # release 1.0 alone, as it was signed off (signoff/dasyure_fpn.toml)
     make summary       # worst paths by group, grid share of every layer and drop maps of a sign-off run
 
