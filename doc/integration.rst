@@ -60,11 +60,11 @@ Firmware tells the releases apart by the answer at 0x058: 0x0000_0102 with
 OKAY in 1.2, and SLVERR in 1.0 and 1.1. Release 1.0 also answers SLVERR at
 0x054. ``ID`` is the same in all three.
 
-The change uses 75 spare cells of 15 groups: three spare flops, 26 NAND2,
-21 NOR2 (one of them as an inverter), 15 inverters and 10 OAI21 as NAND2.
-An input that a gate's function leaves unused stays on the group's TIELO,
+The change uses 75 spare cells of 14 groups: three spare flops, 25 NAND2,
+22 NOR2 (2 of them as inverters), 14 inverters and 11 OAI21 as NAND2. An
+input that a gate's function leaves unused stays on the group's TIELO,
 which doesn't control a NOR2 used as an inverter or A2 of an OAI21 used as
-a NAND2. No TIEHI is used. 135 nets have new wiring, on M2 to M5. The used
+a NAND2. No TIEHI is used. 134 nets have new wiring, on M2 to M5. The used
 spare flops stay in their chains, so the chains keep their lengths (4,313
 flops in chains 0 to 2, 4,312 in chains 3 to 6, 233 in chain 7). The spares
 left for the next metal-only change are these, by kind:
@@ -72,12 +72,12 @@ left for the next metal-only change are these, by kind:
 ==========  ====  ======================  ======================
 kind        used  left, tie below M6      left, tie on M6 or M7
 ==========  ====  ======================  ======================
-NAND2       26    72                      72
-NOR2        21    77                      72
-inverter    15    83                      72
+NAND2       25    73                      72
+NOR2        22    76                      72
+inverter    14    84                      72
 buffer      0     49                      36
 AOI21       0     49                      36
-OAI21       10    39                      36
+OAI21       11    38                      36
 XOR2        0     49                      36
 flop        3     46                      36
 ==========  ====  ======================  ======================
@@ -86,7 +86,7 @@ Spares in the last column belong to the 36 groups whose tie net runs on M6
 or M7 (see Spare cells), which a change that holds those layers can't use.
 Over the register file only groups 53 and 58 are usable. Group 53 has an
 AOI21, an XOR2 and a buffer left, and group 58 two inverters, a NOR2, an
-AOI21, an OAI21, an XOR2, a buffer and its flop.
+AOI21, an XOR2, a buffer and its flop.
 
 Outline and layers
 ------------------
