@@ -311,13 +311,16 @@ requirements and the 1.1 design. The findings are M1 to M5.
        ``s_axil_awvalid`` or ``s_axil_wvalid`` (760 ps input delay), the path
        to the next ``clk`` edge (689.6 ps) fails by about 90 ps.
      - high
-     - The clear is formed from the write registers alone. A second spare
-       flop (``clip_write_seen``) holds a write of 1 to bit 3 until ready
-       falls, so the clear acts once, on the edge after the write, as the
-       error bits' clear does.
+     - The clear is formed from registers of the register clock alone. A
+       second spare flop (``clip_write_seen``) holds a write of 1 to bit 3
+       from its ready cycle, and the clear acts when the write's response
+       is up, once, on the edge after the write, as the error bits' clear
+       does. A write accepted on the edge that first samples
+       ``s_axil_aresetn`` low gets no response and leaves bit 3 set (the
+       specification says so).
      - ``test=registers``, ``errors``, ``reset_core``, ``reset_axil`` and the
-       bad inputs of ``make eco12-bench-cases``; the ECO's sign-off timing
-       (run eco-2)
+       18 bad inputs of ``make eco12-bench-cases``; the ECO's sign-off
+       timing (run eco-2)
    * - M2
      - Routing a few nets in place moves neighbours and clock trunks, hold at
        FF has 1.8 ps on ``est_offset[39]`` to ``in_offset[39]``, and no hold

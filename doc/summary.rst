@@ -1,7 +1,7 @@
 Dasyure-FPN timing, IR and track-usage summary
 ==============================================
 
-This is the sign-off summary of release 1.1 of Dasyure-FPN, the flat
+This is the sign-off summary of releases 1.1 and 1.2 of Dasyure-FPN, the flat
 8-lane block on ASAP7 with routing on M1 to M7: release 1.0's layout with the
 ``CLIPPED`` register and 85 spare groups added as an ECO. Every figure comes
 from run release-1.1, the release sign-off (``signoff run
@@ -12,6 +12,40 @@ layout is byte-identical to eco-1's (``6_final.def`` SHA-256
 eco-1's sign-off folder (``scripts/summary.mk``), and where the release run
 gives the same figure it is named. Release 1.0's summary is in the history of
 this file, and its main figures in the run record release-1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 changes metal only (run eco-2): the patch logic of ``REVISION``
+and ``STATUS[3]`` on 75 spare cells, and 134 nets routed on M2 to M5 with
+every other wire held. Its sign-off figures below come from run
+release-1.2, and its paths by group from ``make summary`` on run eco-2's
+sign-off folder (try12j), whose layout is the release's. Everything after
+this section is release 1.1's, which 1.2 leaves as it was but for the rows
+named here.
+
+======  ======  ==================  ======================================
+mode    corner  setup WNS (ps)      worst hold (ps)
+======  ======  ==================  ======================================
+func    SS      +7.5                +7.0
+func    TT      +108.2              +4.4
+func    FF      +152.6              +1.7
+shift   SS      +6,399.2            +7.0
+shift   TT      +6,570.5            +4.4
+shift   FF      +6,666.8            +1.7
+======  ======  ==================  ======================================
+
+The binding setup and hold paths are 1.1's. The worst hold at FF, from
+``u_correction.est_offset[39]`` to ``u_line_buffer.in_offset[39]``, went from
++1.8 to +1.7 ps, and the worst hold at SS is now a port input
+(``s_axis_tdata[98]``, +7.0 ps). Two groups changed their worst path. The
+port inputs' worst setup at SS is now ``s_axil_arvalid`` to
+``u_axil_regs.s_axil_rresp[1]`` at +18.4 ps (1.1: ``m_axis_tready`` at
++21.0 ps, and 201 ps on that path), since the response's old next state now
+passes two spare gates 42 um off. The worst hold between registers at SS is
++12.5 ps (1.1: +12.4). The new paths themselves all pass: the flag's set
+and clear, the read of ``REVISION`` and ``STATUS[3]`` and the patched
+responses.
 
 The SRAM, ``fakeram_256x128``, has a typical view only. Its timing arcs at SS
 and FF and its power are therefore estimates, and so is every figure marked

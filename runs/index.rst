@@ -276,3 +276,23 @@ release-1.0, and ``dasyure_fpn_eco`` from that of run release-1.1.
      - 0
      - 17,996 routed
      - 88,384 (patched RTL)
+   * - :doc:`eco12-trials <eco-2>`
+     - see record
+     - metal-only ECO on the 1.1 layout: tap on the E4 count, on arvalid's first inverter, old read data through far spares; slack failed (-114 to -62 ps), slew over in two
+     - -114.4 to -36.5 sign-off (SS)
+     - n/a
+     - +1.7 to +1.8 sign-off (FF)
+     - held route, M2 to M5
+     - 0
+     - n/a
+     - 88,764 (1.2 RTL)
+   * - :doc:`eco-2 <eco-2>`
+     - 6321b53
+     - metal-only ECO on the 1.1 layout, 75 spare cells of 14 groups; frozen (base layers, M6, V5, M7, V6), slack and electrical passed
+     - +7.5 sign-off (SS)
+     - 0
+     - +1.7 sign-off (FF)
+     - held route, M2 to M5
+     - 0
+     - 17,996 routed
+     - 88,764 (1.2 RTL)
