@@ -134,33 +134,34 @@ The test command, which CI runs, is:
     make ci
 
 CI runs two lanes side by side (`scripts/ci.sh`), with pinned thread
-counts. One synthesizes the patched RTL, then runs the lock comparison, the
-design rules, the testbench, mutants and coverage on the patched RTL through
-the sign-off command on six threads. The other derives the technology,
+counts. One synthesizes the 1.2 RTL, then runs the lock comparison, the
+design rules, the testbench, mutants and coverage on it through the
+sign-off command on six threads. The other derives the technology,
 synthesizes release 1.0 and lays it out at full size to GDS on eight
-threads, runs the ECO on it, then runs side by side the early sign-off on
-the placed design, the floorplan and scan check on the ECO's layout, the
-routed checks of the ECO configuration (unconstrained endpoints, constraints
-that match nothing, macros, supplies, opens, router DRC, slack and the
-frozen check, each failing unless `signoff/pending` lists it) and the
-equivalence proof of the ECO's netlist with the patched RTL. Each step's
-output is in `build/ci/`, and the run ends with a line `N passed, N failed`.
-On a clean clone of commit a51649c with an empty `HOME`, `.ci/run` ended
-with 10 passed, 0 failed in 38 minutes (run ci-8). The release run of the
-sign-off command took eight threads on the same machine throughout, so
-both lanes ran slower than alone: the testbench lane took 38 minutes and
-the layout lane 29 (ci-7, alone, took 30 minutes with both lanes at 25).
+threads, runs the 1.1 ECO on it and the 1.2 metal-only ECO on that, then
+runs side by side the early sign-off on the placed design, the floorplan and
+scan check on the 1.2 layout, the routed checks of the 1.2 configuration
+(unconstrained endpoints, constraints that match nothing, macros, supplies,
+opens, router DRC, slack and the frozen check, each failing unless
+`signoff/pending` lists it) and the equivalence proof of the 1.2 netlist
+with the 1.2 RTL. Each step's output is in `build/ci/`, and the run ends
+with a line `N passed, N failed`. Release 1.1's CI (run ci-8, 10 passed in
+38 minutes) ran with a release run beside it. The 1.2 stages add about
+three minutes to the layout lane. CI with them has not been timed alone
+here: the make signoff and release run of release 1.2 took the machine
+throughout this work.
 
 The other steps run outside CI:
 
 | step | where it runs |
 |---|---|
-| own checks on the ECO's layout (GDS layers, SLVT share, floorplan and scan, grid tracks, clock-path slew) | `make signoff`, `make own-checks-eco` |
-| four-state and scan shift simulations of the ECO's netlist | `make signoff` |
-| hand-off views of release 1.1 and their check | `make signoff`, `make views-eco` |
+| own checks on the 1.2 layout (GDS layers, SLVT share, floorplan and scan, grid tracks, clock-path slew) | `make signoff`, `make own-checks-eco12` |
+| four-state and scan shift simulations of the 1.2 netlist | `make signoff` |
+| hand-off views of release 1.2 and their check | `make signoff`, `make views-eco12` |
+| release 1.1's testbench, routed checks and sign-off | `make bench-1.1`, `make routed-1.1`, `make signoff-1.1` |
 | release 1.0's testbench, routed checks and sign-off | `make bench-1.0`, `make routed-1.0`, `make signoff-1.0` |
 | testbench on the 4-lane RTL and its two bad inputs | `make regression` |
-| bad inputs of the own checks and of the ECO's testbench checks | `make regression`, `make check-cases`, `make eco-bench-cases` |
+| bad inputs of the own checks and of both ECOs' testbench checks | `make regression`, `make check-cases`, `make eco-bench-cases`, `make eco12-bench-cases` |
 | netlist simulation cases and the equivalence case | `make regression` |
 | mutant proofs, the saturating-count proof and its cases, the register-paired equivalence cases | `make regression` |
 
