@@ -1,7 +1,4 @@
-# Release 1.1 ECO on the 1.0 routed database, run in laypnr from the
-# repository root (tools/eco.mk). The edits are OpenROAD scripts in
-# scripts/eco; laypnr's follow_edits places the changed cells and routes the
-# changed nets incrementally, and repair_routed_timing mends what they cost.
+# Release 1.1 ECO on the 1.0 routed database, in laypnr
 
 set platform $::env(PLATFORM_DIR)
 set start $::env(ECO_FROM)

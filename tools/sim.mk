@@ -1,11 +1,4 @@
-# Simulation in Poppy: the testbench on the 4-lane RTL, four-state check after
-# reset and scan shift on netlists, and their bad inputs
-#
-#   make bench-lanes4
-#   make bench-lanes4-cases
-#   make fourstate NETLIST=build/synth/dasyure_fpn.synth.v
-#   make scan-shift NETLIST=build/flow/results/asap7/dasyure_fpn/base/3_place.def
-#   make sim-cases
+# Simulation in Poppy
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(abspath build/platform/asap7_m7)

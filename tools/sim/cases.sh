@@ -1,11 +1,5 @@
 #!/bin/bash
-# Bad netlists from tests/cases/netlist_cases.py, each of which must fail its check
-#
-#   tools/sim/cases.sh NETLIST SCAN_NETLIST OUT_DIR
-#
-# NETLIST feeds the four-state case and SCAN_NETLIST, which must hold the
-# chains, the scan cases. Each good netlist must pass first, or its cases
-# prove nothing and count as failed.
+# Bad netlists, each of which must fail its check (cases.sh NETLIST SCAN_NETLIST OUT_DIR)
 
 set -u
 
@@ -39,7 +33,7 @@ expect_fail() {
 
 mkdir -p "$out"
 
-# good netlists
+# good netlists; a case counts only after its good netlist passes
 $sim fourstate "$netlist" "$out/good_fourstate" > "$out/good_fourstate.log" 2>&1
 result $? "good fourstate on $netlist"
 $sim scan_shift "$scan_netlist" "$out/good_scan" > "$out/good_scan.log" 2>&1

@@ -1,9 +1,5 @@
 #!/bin/bash
-# One netlist testbench in Poppy, from an all-X start
-#
-#   tools/sim/netlist_sim.sh fourstate|scan_shift NETLIST OUT_DIR [CHAIN_ARGS]
-#
-# NETLIST is Verilog or a DEF. CHAIN_ARGS, when given, replaces the chain trace.
+# One netlist testbench in Poppy from an all-X start (fourstate|scan_shift NETLIST OUT_DIR [CHAIN_ARGS])
 
 set -u -o pipefail
 

@@ -1,12 +1,5 @@
 #!/bin/bash
-# The top-level testbench on the RTL in Poppy, at one estimator width
-#
-#   tools/sim/rtl_bench.sh [--expect-fail] LANES SOURCE_DIR OUT_DIR TEST:SEED ...
-#
-# SOURCE_DIR holds rtl/ and tb/ (the repository, or a patched copy of it).
-# Without --expect-fail every run must end in BENCH PASS. With it, every run
-# must end in BENCH FAIL from the testbench itself; a build error, a crash or a
-# time-out is not taken as a catch.
+# The RTL testbench in Poppy ([--expect-fail] LANES SOURCE_DIR OUT_DIR TEST:SEED ...)
 
 set -u -o pipefail
 
@@ -73,6 +66,8 @@ for run in "$@"; do
   status=$?
   last=$(grep -v '^[[:space:]]*$' "$log" | tail -1)
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | paste -sd ',' - | sed 's/,/, /g')
+  # A bad input counts only if the testbench itself fails it: a build error,
+  # a crash or a time-out is no catch.
   if [ $expect_fail -eq 0 ]; then
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
       echo "PASS test=$name seed=$seed, $lanes lanes ($figures)"
