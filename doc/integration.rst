@@ -10,14 +10,15 @@ open. The function and the registers are in the specification and the
 interface description, the floorplan notes derive the outline and the grid,
 and the timing, IR and track-usage summary gives the sign-off figures.
 
-This page describes release 1.1, release 1.0 with the ``CLIPPED`` register
-and spare cells added as an ECO on its routed layout. Its figures come from
-run eco-1, the sign-off checks of the ECO's layout, from the views that
-``make views-eco`` writes from that layout, and from run release-1.1, the
-release sign-off of the layout that ``make signoff`` builds from the release
-commit. The ECO's layout rebuilds byte for byte (``6_final.def`` SHA-256
-``f0f13b0437e8...``), and it keeps 1.0's outline, pins, macros, grid and the
-place of every 1.0 cell. Release 1.0's own figures are in run release-1.0.
+This page describes release 1.2: release 1.1, which added the ``CLIPPED``
+register and spare cells to release 1.0's routed layout as an ECO, with
+``REVISION`` and a sticky clip flag built from those spares in metal alone.
+Its figures come from runs eco-2 and release-1.2 and from the views that
+``make views-eco12`` writes, and where 1.2 leaves a figure as it was, from
+runs eco-1 and release-1.1. The layouts rebuild byte for byte
+(``6_final.def`` SHA-256 ``f0f13b0437e8...`` for 1.1 and ``1b66b2178db2...``
+for 1.2), and both keep 1.0's outline, pins, macros, grid and the place of
+every 1.0 cell. Release 1.0's own figures are in run release-1.0.
 
 Changes in release 1.1
 ----------------------
@@ -253,6 +254,26 @@ inputs                         SS setup / hold (ps)    FF setup / hold (ps)
 ``scan_in[6:0]``               -139.7 / 270.0          -84.2 / 168.0
 ``scan_in[7]``                 -154.8 / 230.2          -115.0 / 158.9
 =============================  ======================  ======================
+
+Release 1.2 moves the register interface's figures, since it taps the
+responses' and the handshake's nets (views of ``make views-eco12`` against
+``make views-eco``, largest change over both edges):
+
+========================================  ==================  ==================
+port                                      SS (ps)             FF (ps)
+========================================  ==================  ==================
+``s_axil_arvalid`` setup                  +78.3               +36.6
+``s_axil_awvalid``, ``_wvalid`` setup     +51.8, +64.7        +12.7, +11.2
+``s_axil_bvalid`` clock to output         +104.6              +38.5
+``s_axil_awready``, ``_wready`` clock     +31.7, +31.2        +12.1, +12.1
+to output
+``scan_out[7]`` clock to output           +31.5               +12.1
+``s_axil_rdata`` clock to output          at most +3.0        at most +1.9
+========================================  ==================  ==================
+
+The budgets still hold (run release-1.2). Every port of the pixel streams,
+``rst_n``, ``scan_en`` and ``scan_in``/``scan_out[6:0]`` moves by less than
+1 ps.
 
 =============================  ============================  ============================
 outputs                        SS clock to output (ps)       FF clock to output (ps)

@@ -226,5 +226,57 @@ whole, from the write address registers at the bottom edge and the read
 address registers near (183, 130) um to the decode on groups 11, 12, 22 and
 31 to 33, and the flag's set from the E3 flags at the top.
 
-@TABLE@
+===============================  =====================  =====================
+figure                           release-1.1            eco-2
+===============================  =====================  =====================
+cells added / removed /          (start)                0 / 0 / 0 / 0
+resized / moved                                         (frozen check)
+nets rerouted                    (start)                134 (bound 134)
+shapes changed on M6, V5, M7,    (start)                0 (frozen check)
+V6, and base layers
+shapes of the changed nets,      V1 380, V2 381,        V1 441, V2 872,
+before and after, by layer       M2 467, V3 105,        M2 790, V3 1,220,
+(``layer_changes.py``)           M3 295, V4 47,         M3 1,277, V4 1,643,
+                                 M4 84, M5 25           M4 1,633, M5 883
+their wire, M2 / M3 / M4 / M5    124 / 152 / 86 / 386   181 / 416 / 1,889 /
+(um)                                                    2,879
+setup func SS / TT / FF (ps)     +7.6 / +109.8 /        @SETUP_FUNC@
+                                 +152.6
+hold func SS / TT / FF (ps)      +7.5 / +6.0 / +1.8     @HOLD_FUNC@
+setup shift SS / TT / FF (ns)    +6.48 / +6.63 / +6.70  @SETUP_SHIFT@
+hold shift SS / TT / FF (ps)     +7.5 / +6.0 / +1.8     @HOLD_FUNC@
+power at the workload, typical   357.1 mW               @POWER@
+IR drop VDD / VSS                2.19% / 2.32%          @IR@
+SLVT share                       11.98% of 102,747      11.98% of 102,747
+clock-path slew SS / TT / FF     67.3 / 60.7 / 58.4 ps  67.3 / 60.7 / 58.4 ps
+scan chains                      3 x 4,313, 4 x 4,312,  3 x 4,313, 4 x 4,312,
+                                 233                    233
+router violations                0                      0 (held route)
+===============================  =====================  =====================
+
+Release 1.1's SLVT figure is the script's on 1.1's ``6_final.def`` today;
+run eco-1 gave 11.97% of 102,814 from another file, not traced. The four
+hold ends that had the least slack in 1.1, at FF in mode ``func``, before
+and after (``scripts/eco_metal/timing_ends.py`` on the two runs' timing
+tables):
+
+==================================================  ======  ======
+endpoint                                            1.1     1.2
+==================================================  ======  ======
+``u_line_buffer.in_offset[39]`` (from               +1.8    +1.7
+``u_correction.est_offset[39]``)
+``u_gradient_gate.lane_sample[7][5][10]``           +1.9    +1.9
+``u_stream_in.in_data[98]`` (from the port)         +2.3    +2.3
+``u_column_stats.request_residual[4]``              +2.5    +2.6
+==================================================  ======  ======
+
+The first lies in the correction band that the flag's set leaves, and lost
+0.1 ps. No held wire moved, so the change comes from the new wires beside
+it in the extraction.
+
+Checks on the 1.2 layout
+------------------------
+
+@CHECKS@
+
 
