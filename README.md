@@ -165,9 +165,11 @@ The other steps run outside CI:
 | netlist simulation cases and the equivalence case | `make regression` |
 | mutant proofs, the saturating-count proof and its cases, the register-paired equivalence cases | `make regression` |
 
-`make regression` ran whole on a clean clone of commit e7c162d, the release
-1.1 commit: 12 passed, 0 failed in 95 minutes with the layout build (four
-threads, beside the `make signoff` of the same commit).
+`make regression` ran on a clean clone of commit 4a522f0, release 1.2 with
+documents: 10 of its 13 steps passed, and the other three (the counter
+proof's cases and both ECOs' testbench bad inputs) ran into a full disk and
+passed when run again on their own, so all 13 pass (run release-1.2). On
+release 1.1 it ran whole: 12 passed, 0 failed in 95 minutes.
 
 ## Releases
 
@@ -204,6 +206,38 @@ frozen against 1.0's `6_final.def`, and has goals of its own
 ## Open items
 
 Nothing stands in `signoff/pending`. Beyond the sign-off:
+
+- Release 1.2's release run of the sign-off command (`--release`) and a CI
+  run timed alone have not been made. The machine's disk filled up during
+  the first whole sign-off of 1.2 (bench, power, IR and DRC ended with no
+  output), and the step was run again, which left no time for either.
+- 36 of the 85 spare groups can't serve a change that holds M6 and M7:
+  their tie net runs on M6 or M7 to the group's flop beside a far leaf
+  buffer, so cutting an input off it would route the tie again there. Over
+  the register file only groups 53 and 58 are usable, and release 1.2 used
+  most of group 53 (`doc/integration.rst`). The next release that changes
+  base layers should tie each spare flop's D to a TIELO beside the flop.
+- A spare gate's open output may be shut in by held metal: in one trial
+  the route found no access to `spare_065_nor2_1/Y`. The make rule leaves
+  such a spare out and tries again (run eco-2).
+- In release 1.2 a write of 1 to `STATUS[3]` accepted on the edge that
+  first samples `s_axil_aresetn` low gets no response and leaves the flag
+  set, while it still clears bits 2:0 (specification, "Clip flag"). The
+  clear is taken from the response register, since the valid inputs arrive
+  too late for a `clk` register.
+- Release 1.2's taps move the register interface's port timing:
+  `s_axil_bvalid` leaves 104.6 ps later at SS and `s_axil_arvalid` needs
+  78.3 ps more setup, within the budgets (`doc/integration.rst`). The read
+  response's worst input path has 18.4 ps left at SS (1.1: 201 ps on that
+  path).
+- The spares are chosen by weighted wire length, not by a timer: each
+  round of the choice was judged by the sign-off command's slack and
+  electrical checks (eight trials, run eco-2).
+- The equivalence proof of release 1.2 names the three used spare flops
+  after the RTL registers in the proof's copy of the netlist; without the
+  names it ends with no answer.
+- `route_held.tcl` reads wire patches through a call that OpenROAD 26Q2
+  binds differently, so it runs in the router of `tools/README.rst` only.
 
 - The sign-off command adds the locked 4 mW to each SRAM's own simulated
   power, so every macro is charged at least the 4 mW that the
