@@ -10,9 +10,10 @@ onto spare cells (``scripts/eco_metal/revision.tcl``), routes the changed
 nets with every other wire held (``scripts/eco_metal/route_held.tcl``) and
 writes the flow's final report and GDS of the ``eco12`` variant. The stage
 takes about three minutes. The figures below come from the sign-off
-command's ``--only`` runs of the 1.2 configuration on that layout (runs
-try12f and try12g, build folders of this record) and the project's own
-checks, on commit @COMMIT@.
+command's runs of the 1.2 configuration on that layout: ``--only`` runs of
+slack, electrical, frozen and goals while the ECO was made (named try12 to
+try12j after their build folders), and the whole sign-off of release-1.2.
+The own checks ran on commit 6321b53.
 
 ECO notes
 ---------
@@ -277,6 +278,26 @@ it in the extraction.
 Checks on the 1.2 layout
 ------------------------
 
-@CHECKS@
+================================  =============================================
+check                             result
+================================  =============================================
+sign-off: frozen                  11 of 11 (ports, pins, pin order, outline,
+                                  placement, base layers, clock tree, and
+                                  layers M6, V5, M7, V6), nothing excepted
+sign-off: goals of the ECO        cells added, removed, moved, resized 0;
+                                  nets rerouted 134 of at most 134
+sign-off: slack, electrical       36 and 13 of them (try12j and release-1.2)
+router violations                 0 (held route)
+floorplan and scan                passed; chains 3 x 4,313, 4 x 4,312, 233
+clock-path slew                   18 of 18 (SS, TT, FF, both modes)
+SLVT, GDS layers                  passed
+scan shift, four-state            passed on ``6_final.v``
+equivalence with the 1.2 RTL      exit 0, the three spare flops named after
+                                  their registers in the proof's copy
+hand-off views                    27 of 27
+testbench on the 1.2 RTL          12 of 12 runs; 18 bad inputs each fail
+================================  =============================================
+
+The whole sign-off of this layout is run release-1.2.
 
 
