@@ -11,7 +11,7 @@ ECO12_BENCH_CASES = eco12_clip_clear_late:registers:9 eco12_clip_clear_early:reg
                     eco12_clip_clear_no_strobe:errors:5 eco12_clip_set_uncorrected:dither:11 \
                     eco12_clip_no_core_reset:reset_core:6 eco12_clip_not_hidden:reset_core:6 \
                     eco12_clip_axil_reset:reset_axil:7 eco12_clip_clear_unanswered:reset_axil:7 \
-                    eco12_model_set_edge:registers:9 \
+                    eco12_clip_clear_on_accept:reset_axil:7 eco12_model_set_edge:registers:9 \
                     eco12_model_clear_strobe:errors:5
 
 .PHONY: eco12-bench-cases
