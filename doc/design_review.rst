@@ -319,7 +319,7 @@ requirements and the 1.1 design. The findings are M1 to M5.
        ``s_axil_aresetn`` low gets no response and leaves bit 3 set (the
        specification says so).
      - ``test=registers``, ``errors``, ``reset_core``, ``reset_axil`` and the
-       18 bad inputs of ``make eco12-bench-cases``; the ECO's sign-off
+       19 bad inputs of ``make eco12-bench-cases``; the ECO's sign-off
        timing (run eco-2)
    * - M2
      - Routing a few nets in place moves neighbours and clock trunks, hold at

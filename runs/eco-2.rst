@@ -295,7 +295,7 @@ scan shift, four-state            passed on ``6_final.v``
 equivalence with the 1.2 RTL      exit 0, the three spare flops named after
                                   their registers in the proof's copy
 hand-off views                    27 of 27
-testbench on the 1.2 RTL          12 of 12 runs; 18 bad inputs each fail
+testbench on the 1.2 RTL          12 of 12 runs; 19 bad inputs each fail
 ================================  =============================================
 
 The whole sign-off of this layout is run release-1.2.

@@ -43,7 +43,9 @@ inputs, the own checks' bad inputs, the netlist simulation and equivalence
 cases, the mutant proofs and their cases, the register-paired equivalence
 cases, the counter proof and its four cases, the six bad inputs of 1.1's
 testbench checks and the 18 of 1.2's, each of which failed its run with
-the message written in it.
+the message written in it. A 19th bad input of 1.2, the flag's clear on the
+write's acceptance rather than its response, came after the regression and
+fails the ``reset_axil`` run as written (run on its own).
 
 Not run
 -------
