@@ -18,9 +18,10 @@ Release 1.2
 
 Release 1.2 changes metal only (run eco-2): the patch logic of ``REVISION``
 and ``STATUS[3]`` on 75 spare cells, and 134 nets routed on M2 to M5 with
-every other wire held. Its sign-off figures below come from run
-release-1.2, and its paths by group from ``make summary`` on run eco-2's
-sign-off folder (try12j), whose layout is the release's. Everything after
+every other wire held. Its figures below come from run eco-2's sign-off
+run try12j on the release's layout (the whole sign-off, run release-1.2,
+passed slack with the same layout but had not ended), and its paths by
+group from ``make summary`` on that run's folder. Everything after
 this section is release 1.1's, which 1.2 leaves as it was but for the rows
 named here.
 

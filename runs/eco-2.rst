@@ -241,13 +241,13 @@ before and after, by layer       M2 467, V3 105,        M2 790, V3 1,220,
                                  M4 84, M5 25           M4 1,633, M5 883
 their wire, M2 / M3 / M4 / M5    124 / 152 / 86 / 386   181 / 416 / 1,889 /
 (um)                                                    2,879
-setup func SS / TT / FF (ps)     +7.6 / +109.8 /        @SETUP_FUNC@
+setup func SS / TT / FF (ps)     +7.6 / +109.8 /        +7.5 / +108.2 / +152.6
                                  +152.6
-hold func SS / TT / FF (ps)      +7.5 / +6.0 / +1.8     @HOLD_FUNC@
-setup shift SS / TT / FF (ns)    +6.48 / +6.63 / +6.70  @SETUP_SHIFT@
-hold shift SS / TT / FF (ps)     +7.5 / +6.0 / +1.8     @HOLD_FUNC@
-power at the workload, typical   357.1 mW               @POWER@
-IR drop VDD / VSS                2.19% / 2.32%          @IR@
+hold func SS / TT / FF (ps)      +7.5 / +6.0 / +1.8     +7.0 / +4.4 / +1.7
+setup shift SS / TT / FF (ns)    +6.48 / +6.63 / +6.70  +6.40 / +6.57 / +6.67
+hold shift SS / TT / FF (ps)     +7.5 / +6.0 / +1.8     +7.0 / +4.4 / +1.7
+power at the workload, typical   357.1 mW               357.1 mW (try12g)
+IR drop VDD / VSS                2.19% / 2.32%          2.19% / 2.32% (try12g)
 SLVT share                       11.98% of 102,747      11.98% of 102,747
 clock-path slew SS / TT / FF     67.3 / 60.7 / 58.4 ps  67.3 / 60.7 / 58.4 ps
 scan chains                      3 x 4,313, 4 x 4,312,  3 x 4,313, 4 x 4,312,
@@ -255,6 +255,10 @@ scan chains                      3 x 4,313, 4 x 4,312,  3 x 4,313, 4 x 4,312,
 router violations                0                      0 (held route)
 ===============================  =====================  =====================
 
+Timing is try12j's, on the final layout. Power and IR drop are try12g's,
+the trial before the last two, whose layout differs only in five TIEHI
+connections and the choice of some spares; on the final layout those
+checks had not ended when the session stopped (run release-1.2).
 Release 1.1's SLVT figure is the script's on 1.1's ``6_final.def`` today;
 run eco-1 gave 11.97% of 102,814 from another file, not traced. The four
 hold ends that had the least slack in 1.1, at FF in mode ``func``, before

@@ -296,3 +296,13 @@ release-1.0, and ``dasyure_fpn_eco`` from that of run release-1.1.
      - 0
      - 17,996 routed
      - 88,764 (1.2 RTL)
+   * - :doc:`release-1.2 <release-1.2>`
+     - 6321b53
+     - 1.0, 1.1 and 1.2 from a clean checkout, own checks, views and equivalence passed; the whole sign-off lost to a full disk and, run again, unfinished at 21 checks passed
+     - +7.5 sign-off (SS)
+     - 0
+     - +1.7 sign-off (FF)
+     - held route, M2 to M5
+     - 0
+     - 17,996 routed
+     - 88,764 (1.2 RTL)

@@ -26,7 +26,24 @@ placement, structure, frozen, grid, macros, LVS, electrical, parasitics,
 slack, corners, crossings and equiv). After space was freed, ``make
 signoff-run`` ran that step again on the same build:
 
-@SIGNOFF@
+::
+
+    PASS  frozen       11 of 11 items passed, 395 s
+    PASS  lvs          7 of 7 items passed, 612 s
+    PASS  electrical   13 of 13 items passed, 2257 s
+    PASS  slack        36 of 36 items passed, 2268 s
+    PASS  equiv        6 of 6 items passed, 3982 s
+    PASS  coverage     5 of 5 items passed, 4248 s
+    PASS  bench        16 of 16 items passed, 4273 s
+
+When the session stopped, 78 minutes in, this run had passed 21 checks
+(rebuilt and antenna not applicable): lock, size, structure, placement,
+crossings, design, frozen, LVS, grid, electrical, parasitics, slack,
+corners, exceptions, constrained, clocks, sdc, equiv, macros, coverage and
+bench. Mutants, gatesim, rtl, DRC, routing, power, IR and the goals had not
+ended, so it gave no verdict, and ``runs/signoff.csv`` keeps release 1.1's
+record. The figures of run eco-2 come from the ``--only`` runs on the same
+layout.
 
 ``make regression`` built release 1.0's layout and ran its 13 steps. Ten
 passed. The counter proof's cases and both ECOs' testbench bad inputs ran

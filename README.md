@@ -77,9 +77,15 @@ one changed gate (a listed miss). Hold has 1.8 ps left at the fast corner.
 samples) as a metal-only ECO on the routed 1.1 layout: no cell is added,
 removed, moved or resized, and M6, M7, V5 and V6 keep every shape, so only
 the masks of M1 to M5 and V0 to V4 change. The change is built from 75
-spare cells of 15 groups (`runs/eco-2.rst`). Its configuration is
-`signoff/dasyure_fpn_eco12.toml`. Until its `make signoff` and release run
-are recorded here, release 1.1 above is the signed-off release.
+spare cells of 14 groups (`runs/eco-2.rst`), and its configuration is
+`signoff/dasyure_fpn_eco12.toml`. `make signoff` from a clean checkout of
+commit 6321b53 rebuilt 1.0, 1.1 and 1.2 byte for byte and passed its own
+checks, simulations, equivalence proof and views, but the disk filled up
+during its whole sign-off. The sign-off step, run again, had passed 21
+checks (frozen with the base layers and M6, V5, M7, V6 held, slack, LVS,
+equiv, bench and coverage among them) when the session stopped, with
+mutants, gatesim, rtl, DRC, routing, power, IR and goals unfinished (run
+release-1.2). Release 1.1 above therefore stays the signed-off release.
 
 ## Layout of the repository
 
