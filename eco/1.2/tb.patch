@@ -878,3 +878,147 @@ diff -ruN a/tb/tb_dasyure_fpn.sv b/tb/tb_dasyure_fpn.sv
      end
  
      // smooth shading against the leak
+@@ -2904,6 +3370,118 @@
+     $finish;
+   endtask
+ 
++  // Each test is a process of its own, which the main process starts once
++  // the block is powered up and then waits for. The simulator makes one C++
++  // function of a process with every task inlined, and the compiler's time
++  // grows faster than the function's length: as one process, the tests took
++  // over a quarter of an hour to compile, and as thirteen under two minutes.
++  bit test_start = 1'b0;
++  bit test_done = 1'b0;
++
++  initial begin : run_workload
++    wait (test_start);
++    if (test_name == "workload") begin
++      test_workload();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_stripes
++    wait (test_start);
++    if (test_name == "stripes") begin
++      test_stripes();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_backpressure
++    wait (test_start);
++    if (test_name == "backpressure") begin
++      test_backpressure();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_minimum
++    wait (test_start);
++    if (test_name == "minimum") begin
++      test_minimum();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_errors
++    wait (test_start);
++    if (test_name == "errors") begin
++      test_errors();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_reset_core
++    wait (test_start);
++    if (test_name == "reset_core") begin
++      test_reset_core();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_reset_axil
++    wait (test_start);
++    if (test_name == "reset_axil") begin
++      test_reset_axil();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_reset_both
++    wait (test_start);
++    if (test_name == "reset_both") begin
++      test_reset_both();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_registers
++    wait (test_start);
++    if (test_name == "registers") begin
++      test_registers();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_tall
++    wait (test_start);
++    if (test_name == "tall") begin
++      test_tall();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_dither
++    wait (test_start);
++    if (test_name == "dither") begin
++      test_dither();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_random
++    wait (test_start);
++    if (test_name == "random") begin
++      test_random();
++      test_done = 1'b1;
++    end
++  end
++
++  initial begin : run_lanes
++    wait (test_start);
++    if (test_name == "lanes") begin
++      test_lanes();
++      test_done = 1'b1;
++    end
++  end
++
+   initial begin : main
+     fpn_model first;
+     void'($value$plusargs("test=%s", test_name));
+@@ -2923,19 +3501,11 @@
+     $display("test %s, seed %0d, clk period %.4f ns, %0d lanes", test_name, seed, period_ns, LANES);
+     power_up();
+     case (test_name)
+-      "workload":     test_workload();
+-      "stripes":      test_stripes();
+-      "backpressure": test_backpressure();
+-      "minimum":      test_minimum();
+-      "errors":       test_errors();
+-      "reset_core":   test_reset_core();
+-      "reset_axil":   test_reset_axil();
+-      "reset_both":   test_reset_both();
+-      "registers":    test_registers();
+-      "tall":         test_tall();
+-      "dither":       test_dither();
+-      "random":       test_random();
+-      "lanes":        test_lanes();
++      "workload", "stripes", "backpressure", "minimum", "errors", "reset_core", "reset_axil",
++      "reset_both", "registers", "tall", "dither", "random", "lanes": begin
++        test_start = 1'b1;
++        wait (test_done);
++      end
+       default:        fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish_run();
