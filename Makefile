@@ -121,13 +121,19 @@ ci:
 
 # Tests beyond CI: the 4-lane build, the bad inputs of the own checks, the
 # simulations, the equivalence checks and the mutant and counter proofs.
-# Every step runs, so that one failure does not hide the next.
+# Every step runs, so that one failure does not hide the next. The layout of
+# release 1.0 (synthesis, placement and routed database) is built first,
+# since the bad inputs of the own checks and the netlist cases read it; if
+# it fails, the steps still run and fail on its absence.
 REGRESSION_STEPS = bench-lanes4 bench-lanes8 bench-lanes4-cases check-cases sim-cases equiv-case \
                    mutant-proofs mutant-proof-cases equiv-paired-cases clip-count-proof clip-count-proof-case \
                    eco-bench-cases eco12-bench-cases
 
 regression:
 	@passed=0; failed=0; \
+	echo "== inputs"; \
+	if $(MAKE) --no-print-directory tech layout $(PLACED_DEF); then echo "REGRESSION PASS inputs"; \
+	else failed=$$((failed + 1)); echo "REGRESSION FAIL inputs"; fi; \
 	for step in $(REGRESSION_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "REGRESSION PASS $$step"; \
