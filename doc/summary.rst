@@ -18,10 +18,12 @@ Release 1.2
 
 Release 1.2 changes metal only (run eco-2): the patch logic of ``REVISION``
 and ``STATUS[3]`` on 75 spare cells, and 134 nets routed on M2 to M5 with
-every other wire held. Its figures below come from run eco-2's sign-off
-run try12j on the release's layout (the whole sign-off, run release-1.2,
-passed slack with the same layout but had not ended), and its paths by
-group from ``make summary`` on that run's folder. Everything after
+every other wire held. Its figures below come from run release-1.2, the
+release sign-off of the layout that ``make signoff`` built from a clean
+checkout (``6_final.def`` SHA-256 ``1b66b2178db2...``, the same as eco-2's).
+Its paths by group come from ``make summary`` on the folder of run eco-2's
+sign-off run try12j, on the same layout, whose slack figures are the same
+to the tenth of a picosecond. Everything after
 this section is release 1.1's, which 1.2 leaves as it was but for the rows
 named here.
 

@@ -12,8 +12,10 @@ writes the flow's final report and GDS of the ``eco12`` variant. The stage
 takes about three minutes. The figures below come from the sign-off
 command's runs of the 1.2 configuration on that layout: ``--only`` runs of
 slack, electrical, frozen and goals while the ECO was made (named try12 to
-try12j after their build folders), and the whole sign-off of release-1.2.
-The own checks ran on commit 6321b53.
+try12j after their build folders), and the whole sign-off of run
+release-1.2, which ``make signoff`` made from a clean checkout of commit
+6e43247 on the same layout (``6_final.def`` SHA-256 ``1b66b2178db2...``).
+The own checks ran on commits 6321b53 and 6e43247 with the same results.
 
 ECO notes
 ---------
@@ -246,8 +248,8 @@ setup func SS / TT / FF (ps)     +7.6 / +109.8 /        +7.5 / +108.2 / +152.6
 hold func SS / TT / FF (ps)      +7.5 / +6.0 / +1.8     +7.0 / +4.4 / +1.7
 setup shift SS / TT / FF (ns)    +6.48 / +6.63 / +6.70  +6.40 / +6.57 / +6.67
 hold shift SS / TT / FF (ps)     +7.5 / +6.0 / +1.8     +7.0 / +4.4 / +1.7
-power at the workload, typical   357.1 mW               357.1 mW (try12g)
-IR drop VDD / VSS                2.19% / 2.32%          2.19% / 2.32% (try12g)
+power at the workload, typical   357.1 mW               357.1 mW
+IR drop VDD / VSS                2.19% / 2.32%          2.19% / 2.32%
 SLVT share                       11.98% of 102,747      11.98% of 102,747
 clock-path slew SS / TT / FF     67.3 / 60.7 / 58.4 ps  67.3 / 60.7 / 58.4 ps
 scan chains                      3 x 4,313, 4 x 4,312,  3 x 4,313, 4 x 4,312,
@@ -255,10 +257,9 @@ scan chains                      3 x 4,313, 4 x 4,312,  3 x 4,313, 4 x 4,312,
 router violations                0                      0 (held route)
 ===============================  =====================  =====================
 
-Timing is try12j's, on the final layout. Power and IR drop are try12g's,
-the trial before the last two, whose layout differs only in five TIEHI
-connections and the choice of some spares; on the final layout those
-checks had not ended when the session stopped (run release-1.2).
+Timing, power and IR drop are run release-1.2's, on the final layout;
+try12j gave the same timing, and try12g, the trial before the last two,
+the same power and drop.
 Release 1.1's SLVT figure is the script's on 1.1's ``6_final.def`` today;
 run eco-1 gave 11.97% of 102,814 from another file, not traced. The four
 hold ends that had the least slack in 1.1, at FF in mode ``func``, before
@@ -291,6 +292,8 @@ sign-off: frozen                  11 of 11 (ports, pins, pin order, outline,
 sign-off: goals of the ECO        cells added, removed, moved, resized 0;
                                   nets rerouted 134 of at most 134
 sign-off: slack, electrical       36 and 13 of them (try12j and release-1.2)
+sign-off, whole                   SIGNOFF PASS: 29 checks in ``make signoff``,
+                                  30 in the release run (release-1.2)
 router violations                 0 (held route)
 floorplan and scan                passed; chains 3 x 4,313, 4 x 4,312, 233
 clock-path slew                   18 of 18 (SS, TT, FF, both modes)
@@ -302,6 +305,7 @@ hand-off views                    27 of 27
 testbench on the 1.2 RTL          12 of 12 runs; 19 bad inputs each fail
 ================================  =============================================
 
-The whole sign-off of this layout is run release-1.2.
+The whole sign-off of this layout, ``make signoff`` and the release run, is
+run release-1.2.
 
 

@@ -11,7 +11,8 @@ From route-1 on, timing is the sign-off command's, on extracted wires with
 propagated clocks, and ``runs/signoff.csv`` holds the main figures of the
 last whole sign-off of each configuration, written by the command itself
 (``--record``): ``dasyure_fpn`` from the ``make signoff`` of run
-release-1.0, and ``dasyure_fpn_eco`` from that of run release-1.1.
+release-1.0, ``dasyure_fpn_eco`` from that of run release-1.1, and
+``dasyure_fpn_eco12`` from that of run release-1.2.
 
 .. list-table::
    :header-rows: 1
@@ -297,8 +298,8 @@ release-1.0, and ``dasyure_fpn_eco`` from that of run release-1.1.
      - 17,996 routed
      - 88,764 (1.2 RTL)
    * - :doc:`release-1.2 <release-1.2>`
-     - 6321b53
-     - 1.0, 1.1 and 1.2 from a clean checkout, own checks, views and equivalence passed; the whole sign-off lost to a full disk and, run again, unfinished at 21 checks passed
+     - 6e43247
+     - 1.0, 1.1 and 1.2 from a clean checkout, ``make signoff`` (SIGNOFF PASS) and the release run
      - +7.5 sign-off (SS)
      - 0
      - +1.7 sign-off (FF)

@@ -29,3 +29,18 @@ dasyure_fpn_eco,setup_slack_ns,0.007571
 dasyure_fpn_eco,synth_cells,88700
 dasyure_fpn_eco,timed_endpoints,131106
 dasyure_fpn_eco,wire_length_um,1.29483e+06
+dasyure_fpn_eco12,bench_cycles,11799
+dasyure_fpn_eco12,bench_latency_cycles,5
+dasyure_fpn_eco12,bench_throughput_gpixel_s,11.6
+dasyure_fpn_eco12,cell_area_um2,17995.8
+dasyure_fpn_eco12,core_area_um2,119692
+dasyure_fpn_eco12,die_area_um2,119929
+dasyure_fpn_eco12,excepted_endpoints,0
+dasyure_fpn_eco12,exceptions,2
+dasyure_fpn_eco12,hold_slack_ns,0.001671
+dasyure_fpn_eco12,period_ns,0.6896
+dasyure_fpn_eco12,power_mw,357.096
+dasyure_fpn_eco12,setup_slack_ns,0.007513
+dasyure_fpn_eco12,synth_cells,88728
+dasyure_fpn_eco12,timed_endpoints,131112
+dasyure_fpn_eco12,wire_length_um,1.29945e+06

@@ -9,50 +9,57 @@ level, `dasyure_fpn`, on ASAP7 with M8, M9 and the vias above M7 removed, with
 about 88,000 standard cells and 36 `fakeram_256x128` macros on an L-shaped
 outline.
 
-![release 1.1 placement: standard cells in grey, macros in green, the notch at the upper right](runs/release-1.1/layout.png)
+![release 1.2 layout: the 75 spare cells that the metal-only ECO used, and its new wires](runs/eco-2/layout_eco.png)
 
-**Release 1.1, signed off.** Release 1.1 adds the `CLIPPED` status
-register (0x054, the clipped output samples of the last complete frame) and
-85 groups of spare cells to the routed release 1.0 layout as an ECO, without
-moving any 1.0 cell. `make signoff` from a clean checkout of commit e7c162d
-rebuilt release 1.0's layout byte for byte, ran the ECO on it, ran the
-project's own checks on the ECO's layout and the whole sign-off of the ECO
-configuration (`signoff/dasyure_fpn_eco.toml`), and ended with all 12 steps
-passing and SIGNOFF PASS. The release run of the sign-off command on that
-build, `signoff run signoff/dasyure_fpn_eco.toml --release`, gave
-SIGNOFF PASS at the release bars with 30 checks passing
-and nothing pending (run release-1.1, record `runs/release-1.1.rst`; the ECO
-itself is in `runs/eco-1.rst`). The figures below come from that run unless
-the last column names another. The design is one flat level, so flat timing
-across a hierarchy does not apply. The timing, IR and track-usage summary is
-`doc/summary.rst`, and the chip team's notes are `doc/integration.rst`.
+**Release 1.2, signed off.** Release 1.2 adds `REVISION` (0x058, reads
+0x0000_0102) and `STATUS[3]` (`CLIP_SEEN`, a sticky flag of clipped output
+samples) as a metal-only ECO on the routed 1.1 layout: no cell is added,
+removed, moved or resized, and M6, M7, V5 and V6 keep every shape, so only
+the masks of M1 to M5 and V0 to V4 change. The change is built from 75
+spare cells of 14 groups (`runs/eco-2.rst`), and its configuration is
+`signoff/dasyure_fpn_eco12.toml`. `make signoff` from a clean checkout of
+commit 6e43247 rebuilt release 1.0's and 1.1's layouts byte for byte, ran
+the 1.2 ECO on them (the same `6_final.def` as run eco-2), ran the
+project's own checks, the netlist simulations, the equivalence proof and
+the views on the 1.2 layout, and ended with all 13 steps passing and
+SIGNOFF PASS. The release run of the sign-off command on that build,
+`signoff run signoff/dasyure_fpn_eco12.toml --release`, gave SIGNOFF PASS
+at the release bars with 30 checks passing and nothing pending (run
+release-1.2, record `runs/release-1.2.rst`). The figures below come from
+that run unless the last column names another. The design is one flat
+level, so flat timing across a hierarchy does not apply. The timing, IR and
+track-usage summary is `doc/summary.rst`, and the chip team's notes are
+`doc/integration.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +7.6 ps (func, SS) | release-1.1 |
-| hold at SS and FF | slack >= 0 | +7.5 ps at SS, +1.8 ps at FF (func) | release-1.1 |
+| setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +7.5 ps (func, SS) | release-1.2 |
+| hold at SS and FF | slack >= 0 | +7.0 ps at SS, +1.7 ps at FF (func) | release-1.2 |
 | setup / hold uncertainty | 20 / 8 ps | in the SDCs | |
-| SLVT share of cells | <= 35% | 11.97% of 102,814 standard cells | release checkout, `scripts/check_slvt.py` |
-| static IR drop per rail | <= 3% | VDD 2.19%, VSS 2.32% (estimate, typical-only SRAM power) | release-1.1 |
-| power grid share of M7 / M6 tracks | <= 25% / 20% | 24.8% / 18.8% | release checkout, `scripts/grid_tracks.tcl` |
-| shapes on M8, M9, V7, V8, V9 in the GDS | none | none | release checkout, `scripts/check_gds_layers.py` |
-| clock-path slew, every tree pin | <= 70 ps | 67.3 ps at SS | release checkout, `scripts/check_clock_slew.tcl` |
-| outline (bounding box of the L) | <= 119,930 um2 | 119,929 um2 | release-1.1 |
-| correction latency | <= 6 cycles | 5 cycles | release-1.1, bench workload |
-| throughput | >= 11.6 Gpixel/s | 11.6 Gpixel/s | release-1.1, bench workload |
-| cells (planned about 80,000) | <= 160,000 | 88,384 synthesized (patched RTL) | release-1.1 |
-| utilization over the L | 62% at the start | 62.0% synthesized; 66.2% placed (1.0's placement, held to 62 +- 5%); 67.1% in the final layout | place-4, release checkout, `scripts/check_floorplan.tcl` |
-| coverage of lines and branches | >= 90% | 100% (1,253 of 1,253) and 99.7% (388 of 389; the branch left is the saturation select, which the counter's proof covers) | release-1.1 |
-| mutants caught, all / control | >= 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20) | release-1.1 |
-| power at the workload (typical) | none | 357 mW, 290 mW of it charged to the SRAMs (estimate) | release-1.1 |
-| ECO: start cells moved | 0 | 0 (1,837 cells added, 1,995 nets rerouted) | release-1.1, frozen check |
-| spare cells | about 1% | 1,105 in 85 groups, 1.1% | eco-1 |
+| SLVT share of cells | <= 35% | 11.98% of 102,747 standard cells | release-1.2 checkout, `scripts/check_slvt.py` |
+| static IR drop per rail | <= 3% | VDD 2.19%, VSS 2.32% (estimate, typical-only SRAM power) | release-1.2 |
+| power grid share of M7 / M6 tracks | <= 25% / 20% | 24.8% / 18.8% | release-1.2 checkout, `scripts/grid_tracks.tcl` |
+| shapes on M8, M9, V7, V8, V9 in the GDS | none | none | release-1.2 checkout, `scripts/check_gds_layers.py` |
+| clock-path slew, every tree pin | <= 70 ps | 67.3 ps at SS | release-1.2 checkout, `scripts/check_clock_slew.tcl` |
+| outline (bounding box of the L) | <= 119,930 um2 | 119,929 um2 | release-1.2 |
+| correction latency | <= 6 cycles | 5 cycles | release-1.2, bench workload |
+| throughput | >= 11.6 Gpixel/s | 11.6 Gpixel/s | release-1.2, bench workload |
+| cells (planned about 80,000) | <= 160,000 | 88,728 synthesized (1.2 RTL) | release-1.2 |
+| utilization over the L | 62% at the start | 62.0% synthesized; 66.2% placed (1.0's placement, held to 62 +- 5%); 67.1% in the final layout (1.1's cells, which 1.2 keeps) | place-4, release-1.1 checkout, `scripts/check_floorplan.tcl` |
+| coverage of lines and branches | >= 90% | 100% (1,266 of 1,266) and 99.5% (392 of 394; left: the saturation select, which the counter's proof covers, and the hidden read of `DRIFT`) | release-1.2 |
+| mutants caught, all / control | >= 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20) | release-1.2 |
+| power at the workload (typical) | none | 357 mW, 290 mW of it charged to the SRAMs (estimate) | release-1.2 |
+| ECO: cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | release-1.2, goals |
+| ECO: nets rerouted | <= 134 (`runs/eco-2.rst`) | 134 | release-1.2, goals |
+| ECO: held masks M6, V5, M7, V6 and the base layers | unchanged | 0 changes on each | release-1.2, frozen check |
+| spare cells | about 1% | 1,105 in 85 groups, 1.1%; 75 used by 1.2, 1,030 left | eco-1, eco-2 |
 
 Utilization over the L counts the standard cells with taps and tie cells
 (fillers and decaps left out) and the 36 macros, over the L's 102,896 um2 of
 core. Release 1.0's README gave 66.2% for the placed design and route-3's
 record 66.4% for cells without taps; counted this way, 1.0's final layout
-has 66.9% and 1.1's 67.1% (18,471 um2 of cells).
+has 66.9% and 1.1's 67.1% (18,471 um2 of cells). Release 1.2 uses spare
+cells that 1.1 placed, so its count is 1.1's.
 
 The SRAM has a typical-only Liberty view, so its timing arcs at SS and FF,
 its power and the IR drop that rests on that power are estimates. The worst
@@ -60,32 +67,25 @@ setup and hold paths above do not pass through an SRAM, and the paths that
 do have at least 11 ps of hold and 32 ps of setup slack (`doc/summary.rst`).
 
 Closed: every target of the specification and every check of the sign-off
-command on the ECO configuration, the ECO's own goals (no start cell moved,
-removed fillers and rerouted nets within the bounds of `runs/eco-1.rst`),
-the project's own checks on the ECO's layout, the four-state and scan shift
-simulations of its netlist, equivalence of its netlist with the patched RTL,
-the proof of the saturating count, and the hand-off views of release 1.1
-with their check.
+command on the 1.2 configuration, the ECO's own goals (no cell added,
+removed, moved or resized, rerouted nets within the bound of
+`runs/eco-2.rst`) and its held masks, the project's own checks on the 1.2
+layout, the four-state and scan shift simulations of its netlist,
+equivalence of its netlist with the 1.2 RTL, the proof of the saturating
+count, and the hand-off views of release 1.2 with their check.
 
 Open, and listed under Open items below: the 4-lane build is simulated and
 placed but not routed, three mutants of 1.0 survive and their proofs at the
 block's pins are undecided, and the equivalence checker gives no answer on
-one changed gate (a listed miss). Hold has 1.8 ps left at the fast corner.
+one changed gate (a listed miss). Hold has 1.7 ps left at the fast corner.
+Release 1.2's taps move the register interface's port timing within the
+budgets, and 36 of the 85 spare groups can't serve a change that holds M6
+and M7.
 
-**Release 1.2, in sign-off.** Release 1.2 adds `REVISION` (0x058, reads
-0x0000_0102) and `STATUS[3]` (`CLIP_SEEN`, a sticky flag of clipped output
-samples) as a metal-only ECO on the routed 1.1 layout: no cell is added,
-removed, moved or resized, and M6, M7, V5 and V6 keep every shape, so only
-the masks of M1 to M5 and V0 to V4 change. The change is built from 75
-spare cells of 14 groups (`runs/eco-2.rst`), and its configuration is
-`signoff/dasyure_fpn_eco12.toml`. `make signoff` from a clean checkout of
-commit 6321b53 rebuilt 1.0, 1.1 and 1.2 byte for byte and passed its own
-checks, simulations, equivalence proof and views, but the disk filled up
-during its whole sign-off. The sign-off step, run again, had passed 21
-checks (frozen with the base layers and M6, V5, M7, V6 held, slack, LVS,
-equiv, bench and coverage among them) when the session stopped, with
-mutants, gatesim, rtl, DRC, routing, power, IR and goals unfinished (run
-release-1.2). Release 1.1 above therefore stays the signed-off release.
+**Release 1.1** (commit e7c162d, run release-1.1, `runs/release-1.1.rst`)
+added the `CLIPPED` status register (0x054) and the 85 spare groups to the
+routed release 1.0 layout as an ECO, without moving any 1.0 cell. `make
+signoff-1.1` still rebuilds and signs it off.
 
 ## Layout of the repository
 
@@ -151,11 +151,14 @@ scan check on the 1.2 layout, the routed checks of the 1.2 configuration
 opens, router DRC, slack and the frozen check, each failing unless
 `signoff/pending` lists it) and the equivalence proof of the 1.2 netlist
 with the 1.2 RTL. Each step's output is in `build/ci/`, and the run ends
-with a line `N passed, N failed`. Release 1.1's CI (run ci-8, 10 passed in
-38 minutes) ran with a release run beside it. The 1.2 stages add about
-three minutes to the layout lane. CI with them has not been timed alone
-here: the make signoff and release run of release 1.2 took the machine
-throughout this work.
+with a line `N passed, N failed`. On a clean clone of commit baa1ec7 with
+an empty `HOME`, alone on the machine, CI gave 11 passed, 0 failed in 22
+minutes (run ci-9, `runs/release-1.2.rst`): the testbench lane took 8.5
+minutes, and the layout lane 22 (layout 261 s, the 1.1 ECO 57 s, the 1.2
+ECO 77 s, routed and frozen checks 914 s). The CI that landed release 1.2's
+first record took 62 minutes. Its testbench lane compiled the 1.2 bench's
+tests as one C++ function, which took over a quarter of an hour in run
+bench-12a; each test is now a process of its own (`runs/release-1.2.rst`).
 
 The other steps run outside CI:
 
@@ -171,23 +174,26 @@ The other steps run outside CI:
 | netlist simulation cases and the equivalence case | `make regression` |
 | mutant proofs, the saturating-count proof and its cases, the register-paired equivalence cases | `make regression` |
 
-`make regression` ran on a clean clone of commit 4a522f0, release 1.2 with
-documents: 10 of its 13 steps passed, and the other three (the counter
-proof's cases and both ECOs' testbench bad inputs) ran into a full disk and
-passed when run again on their own, so all 13 pass (run release-1.2). On
-release 1.1 it ran whole: 12 passed, 0 failed in 95 minutes.
+`make regression` builds release 1.0's layout first and then runs its 13
+steps. On a clean clone of commit baa1ec7 (release 1.2 and that first
+step) it passed whole: 13 passed, 0 failed in 62 minutes on four threads
+(run release-1.2). On release 1.1 it ran whole: 12 passed, 0 failed in 95
+minutes.
 
 ## Releases
 
-Release 1.1 is commit e7c162d: release 1.0's layout with the ECO, signed off
-by run release-1.1. The commits after it add only documents and run records.
-Release 1.0 is commit 5fb93b1, signed off by run release-1.0; `make
-signoff-1.0` still rebuilds and signs it off. Every view rebuilds from a
+Release 1.2 is commit 6e43247: release 1.1's layout with the metal-only
+ECO, signed off by run release-1.2. The commits after it change only the
+regression target, which now builds release 1.0's layout first, documents
+and run records. Release 1.1 is
+commit e7c162d, signed off by run release-1.1, and release 1.0 is commit
+5fb93b1, signed off by run release-1.0; `make signoff-1.1` and `make
+signoff-1.0` still rebuild and sign them off. Every view rebuilds from a
 clean checkout with the installed tools:
 
-    make signoff                # release 1.0's layout, the ECO, own checks, views-eco and the whole sign-off
-    signoff run signoff/dasyure_fpn_eco.toml --release --out build/signoff/release
-    make views-eco              # build/views-eco: GDS, LEF, Liberty, netlists, SPEF and SDC of release 1.1
+    make signoff                # 1.0's layout, the 1.1 and 1.2 ECOs, own checks, views-eco12 and the whole sign-off
+    signoff run signoff/dasyure_fpn_eco12.toml --release --out build/signoff/release
+    make views-eco12            # build/views-eco12: GDS, LEF, Liberty, netlists, SPEF and SDC of release 1.2
     make summary SUMMARY_RUN=build/signoff/release
 
 The views and how to read them are described in `doc/integration.rst`.
@@ -213,10 +219,6 @@ frozen against 1.0's `6_final.def`, and has goals of its own
 
 Nothing stands in `signoff/pending`. Beyond the sign-off:
 
-- Release 1.2's release run of the sign-off command (`--release`) and a CI
-  run timed alone have not been made. The machine's disk filled up during
-  the first whole sign-off of 1.2 (bench, power, IR and DRC ended with no
-  output), and the step was run again, which left no time for either.
 - 36 of the 85 spare groups can't serve a change that holds M6 and M7:
   their tie net runs on M6 or M7 to the group's flop beside a far leaf
   buffer, so cutting an input off it would route the tie again there. Over
@@ -250,7 +252,7 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   specification assumes for a line-buffer or statistics macro, and the
   offset and variance macros more than their 2 mW, because one master
   serves all 36. That is a bound above the specification's assumption, and
-  the grid meets 3% under it (release-1.1).
+  the grid meets 3% under it (release-1.2).
 - `LANES = 4` is built in the RTL and simulated (run lanes4-1 in
   `runs/lanes4-1.rst`, review items R4 and S5), and its netlist was placed
   on the 8-lane outline (run place-lanes4, review item S4, -48 ps at
@@ -258,8 +260,8 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   cells against the planned 45,000. The sign-off command's mutants and
   coverage run at 8 lanes only, so `fpn_window_split` and the 4-lane
   generate blocks have no mutant or coverage check.
-- Four mutants survive the bench on the patched RTL (run release-1.1,
-  28 of 30 and 18 of 20 caught). Three are release 1.0's, and none changes what the
+- Four mutants survive the bench on the 1.2 RTL (run release-1.2, 28 of
+  30 and 18 of 20 caught; the same four in release-1.1). Three are release 1.0's, and none changes what the
   specification defines at the pins, so none has a test (run mutants-2,
   `runs/mutants-2.rst`). The offset word-0 clear (8) adds 8/64 DN to column 5
   of a frame's first beat, where the dither threshold is 40 and the drift
@@ -274,6 +276,9 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   with that proof.
 - The saturation of `CLIPPED` is proved on `fpn_clip_count` alone, not at
   the block's pins, and no simulation reaches it.
+- The bench on the 1.2 RTL never reads `DRIFT` while the status is hidden,
+  so that branch of the read mux is not covered (release-1.2: 392 of 394
+  branches). The bar is met, but the hidden read of `DRIFT` has no test.
 - The testbench checks the update edge of `CLIPPED` only with `m_axis_tready`
   held high; under output backpressure it checks the count after the block
   has drained. `s_axil_aresetn` is asserted at one point of a frame only,
@@ -297,9 +302,10 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   gate that `make equiv-case-deep` changes in the blend's write-back beat
   counter, a listed miss. The register-paired comparison with Yosys and
   yosys-abc finds it (`make equiv-paired-cases`, mutants-2).
-- Hold at sign-off has 1.8 ps left at the fast corner (release-1.1; 1.4 ps
-  in release 1.0, 5.8 ps in route-2). The flow's 5 ps margin covers its difference from sign-off at
-  99% of the ends (`runs/route-3.rst`), not at every end.
+- Hold at sign-off has 1.7 ps left at the fast corner (release-1.2; 1.8 ps
+  in release 1.1, 1.4 ps in release 1.0, 5.8 ps in route-2). The flow's 5 ps
+  margin covers its difference from sign-off at 99% of the ends
+  (`runs/route-3.rst`), not at every end.
 - At global route the setup paths from `scan_en` to the scan enables cost
   1,087 buffers and 7,287 resizes, because the setup repair after the clock
   tree runs with `scan_en` held. Sign-off never times those paths. A setup
@@ -308,7 +314,7 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   held at 1 the open timer passes no clock edge through a clock gate, so the
   shift mode's figures in the summary are the sign-off's alone.
 - The sign-off's DRC deck ran on 247 of the die's 1,232 windows, which the
-  command draws (release-1.1).
+  command draws (release-1.2).
 - The floorplan script's bad inputs take five minutes each, and the clock
   slew check's up to three, so they run in `make regression`, not in CI.
 - The grid trials in `scripts/grid_trial/` estimate the drop of other grids
