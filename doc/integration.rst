@@ -43,7 +43,8 @@ Changes in release 1.2
 
 Release 1.2 changes metal only. Every cell, filler and tap of release 1.1
 keeps its master and place, and M6, M7, V5 and V6 keep every shape, so the
-stepping needs new masks for M1 to M5 and V0 to V4 alone (run eco-2). Two
+stepping needs new masks for M1 to M5 and V0 to V4 at most; the changed
+shapes lie on V1 to V4 and M2 to M5 (run eco-2). Two
 register fields are new:
 
 ==================  ===========================================================

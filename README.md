@@ -14,8 +14,9 @@ outline.
 **Release 1.2, signed off.** Release 1.2 adds `REVISION` (0x058, reads
 0x0000_0102) and `STATUS[3]` (`CLIP_SEEN`, a sticky flag of clipped output
 samples) as a metal-only ECO on the routed 1.1 layout: no cell is added,
-removed, moved or resized, and M6, M7, V5 and V6 keep every shape, so only
-the masks of M1 to M5 and V0 to V4 change. The change is built from 75
+removed, moved or resized, and M6, M7, V5 and V6 keep every shape, so the
+stepping needs new masks for M1 to M5 and V0 to V4 at most; the changed
+shapes lie on V1 to V4 and M2 to M5 (run eco-2). The change is built from 75
 spare cells of 14 groups (`runs/eco-2.rst`), and its configuration is
 `signoff/dasyure_fpn_eco12.toml`. `make signoff` from a clean checkout of
 commit 6e43247 rebuilt release 1.0's and 1.1's layouts byte for byte, ran
