@@ -316,6 +316,10 @@ Nothing stands in `signoff/pending`. Beyond the sign-off:
   shift mode's figures in the summary are the sign-off's alone.
 - The sign-off's DRC deck ran on 247 of the die's 1,232 windows, which the
   command draws (release-1.2).
+- The testbenches of releases 1.0 and 1.1 keep all tests in one process,
+  so `make bench-1.0` and `make bench-1.1` still spend a quarter of an hour
+  or more compiling it (run bench-12a measured 1.2's before the change).
+  Neither runs in CI.
 - The floorplan script's bad inputs take five minutes each, and the clock
   slew check's up to three, so they run in `make regression`, not in CI.
 - The grid trials in `scripts/grid_trial/` estimate the drop of other grids
