@@ -6,7 +6,7 @@
 #
 # Prints one line a path: check, group, slack in ps, startpoint, endpoint.
 # The groups are port inputs, port outputs, paths into and out of the SRAMs,
-# and register to register.
+# register to register, and the paths from each clock to the other.
 
 source [file join [file dirname [info script]] .. views load.tcl]
 read_spef $::env(SPEF)
@@ -32,7 +32,9 @@ set groups [list \
   outputs [list -to [all_outputs]] \
   sram_in [list -to $macro_inputs] \
   sram_out [list -from $macros] \
-  registers [list -from $registers -to $register_data]]
+  registers [list -from $registers -to $register_data] \
+  clk_to_s_axil_aclk [list -from [get_clocks clk] -to [get_clocks s_axil_aclk]] \
+  s_axil_aclk_to_clk [list -from [get_clocks s_axil_aclk] -to [get_clocks clk]]]
 
 puts [format "registers %d, SRAMs %d, SRAM input pins %d" [llength $registers] [llength $macros] [llength $macro_inputs]]
 puts [format "summary %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $::env(MODE) $::env(CORNER) \
