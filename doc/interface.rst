@@ -76,10 +76,11 @@ AXI4-Lite
 
 The slave takes one write at a time: ``awready`` and ``wready`` rise together
 when both ``awvalid`` and ``wvalid`` are high and no response is waiting, and
-``bvalid`` follows one cycle later. A read is accepted when no read data is
-waiting, and ``rvalid`` follows one cycle later. Reads and writes proceed
-independently. The address's two low bits are ignored. Writes honour
-``wstrb`` byte by byte.
+``bvalid`` rises on the edge that accepts the write. A read is accepted when
+no read data is waiting, and ``rvalid`` rises on the edge that accepts the
+read, with the value that the register held before that edge. Reads and
+writes proceed independently. The address's two low bits are ignored. Writes
+honour ``wstrb`` byte by byte.
 
 A read of an unmapped address returns 0 with ``SLVERR`` (2). A write there
 changes nothing and returns ``SLVERR``. Writes to read-only fields are
@@ -105,6 +106,13 @@ setting write and a start of frame              a write whose ``bvalid`` rises
                                                 between, the order is free,
                                                 but the register is taken
                                                 whole
+``s_axil_aresetn`` and a start of frame         the frame takes either every
+                                                setting as before the reset or
+                                                every default
+``VAR_P0`` write or ``s_axil_aresetn`` during   columns cleared after the
+the clear                                       change reaches the core take
+                                                the new value, the others the
+                                                old one
 write during ``s_axil_aresetn``                 not accepted (``awready`` low)
 correction read, blend and clear on one offset  never meet: the correction
 macro                                           reads only while
@@ -119,8 +127,9 @@ Registers
 ---------
 
 Settings are read-write, reset by ``s_axil_aresetn`` alone, and copied into
-the core at every start of frame. Status is read-only but for the
-write-one-to-clear error bits, and is reset by ``rst_n`` alone.
+the core at every start of frame; ``VAR_P0`` is read by the clear after
+``rst_n`` instead. Status is read-only but for the write-one-to-clear error
+bits, and is reset by ``rst_n`` alone.
 
 =======  ==============  ============================================================
 offset   name            fields (reset value)
@@ -135,12 +144,13 @@ offset   name            fields (reset value)
                          pairs (1); [25:16] ``N_MIN`` (16); [31:28] ``LEAK`` (5)
 0x014    ``NOISE_R``     [15:0] ``R`` (4,096)
 0x018    ``PROCESS_Q``   [15:0] ``Q`` (16)
-0x01C    ``VAR_P0``      [15:0] ``P0``, variance written by the reset clear (65,535)
-0x040    ``STATUS``      [0] ``WIDTH_ERROR``, [1] ``START_ERROR``,
-                         [2] ``OUTSIDE_ERROR``, [3] ``CLIP_SEEN`` (from release
-                         1.2, see the specification), write 1 to clear;
-                         [8] ``CLEARING``, [9] ``PASS``, [10] ``IN_FRAME``,
-                         read-only
+0x01C    ``VAR_P0``      [15:0] ``P0``, variance written by the clear after
+                         ``rst_n`` (65,535)
+0x040    ``STATUS``      [0] ``WIDTH_ERROR`` (0), [1] ``START_ERROR`` (0),
+                         [2] ``OUTSIDE_ERROR`` (0), [3] ``CLIP_SEEN`` (0; from
+                         release 1.2, see the specification), write 1 to clear;
+                         [8] ``CLEARING`` (1), [9] ``PASS`` (0), [10]
+                         ``IN_FRAME`` (0), read-only
 0x044    ``FRAMES``      blends done, 32 bits, wraps
 0x048    ``STALLS``      stalled cycles (see the specification), 32 bits,
                          saturates
@@ -151,6 +161,12 @@ offset   name            fields (reset value)
 0x058    ``REVISION``    [15:8] major and [7:0] minor release number, 0x0000_0102;
                          from release 1.2
 =======  ==============  ============================================================
+
+For the beat accepted at edge E0 that opens or closes a frame, ``IN_FRAME``
+and ``PASS`` change on edge E0 + 3. ``PASS`` and ``CLEARING`` drop on the
+first edge that finds ``s_axis_tready`` high. ``FRAMES`` and ``DRIFT`` change
+while ``s_axis_tready`` is low after a blend, and a read accepted after the
+first edge that finds ``s_axis_tready`` high returns the new values.
 
 Fields read back as written. Unused bits read 0 and ignore writes. The core
 takes out-of-range settings as the nearest legal value: ``WIDTH32`` below 2 as
@@ -181,12 +197,15 @@ asserted alone, in the middle of traffic, or both together.
   reset or later returns reset values, since the status mask also takes the
   pin register. After the pin rises the clear runs and ``s_axis_tready`` rises
   within 300 cycles. The offsets are then zero, so the first frame after a
-  reset is corrected with zero offsets.
+  reset is corrected with zero offsets. The clear reads ``VAR_P0`` column by
+  column, so write it before releasing ``rst_n``, and keep ``VAR_P0`` writes
+  and ``s_axil_aresetn`` out of the 300 cycles after the release: either
+  reaches only the columns not yet cleared.
 - ``s_axil_aresetn`` alone: ``awready``, ``wready``, ``arready``, ``bvalid``
   and ``rvalid`` are low from the first edge that samples the reset low
   until three ``s_axil_aclk`` cycles after the pin rises. A request pending
   across the reset is dropped. The settings return to their defaults, which
-  the core takes at the next start of frame. The pixel stream is not
-  disturbed.
+  the core takes at the next start of frame, and ``VAR_P0`` at the next
+  clear. The pixel stream is not disturbed.
 - A request presented in the first cycle after either reset ends waits until
   the port is ready, and is then served normally.

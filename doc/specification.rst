@@ -279,7 +279,7 @@ the columns that a frame can touch.
 
 For a 7,680 x 4,320 frame every column sees 4,316 centre rows. At stride 1
 the counts reach 511 after about the first 1,022 accepted rows and the rest
-of the frame is not used. A stride of 5 uses 864 rows spread over the whole
+of the frame is not used. A stride of 5 uses 862 rows spread over the whole
 height and never saturates. The stride should be set to at least
 ``ceil((H - 4) / 1022)`` for a frame of height ``H``.
 
@@ -289,9 +289,10 @@ Frame-end pass
 A frame closes when the ``tlast`` beat of its configured last line is
 accepted. On that edge ``s_axis_tready`` and the correction's read enable drop,
 and the frame-end pass starts once the estimator has drained and the read
-enable has been off for a cycle. The pass is a blend when the frame had no
-error before its close and estimation was enabled at its start, otherwise a
-clearing pass that only writes zeros to the statistics. Either pass covers the
+enable has been off for a cycle. The pass is a blend when no beat of the
+frame, its closing beat included, had an error and estimation was enabled at
+its start, otherwise a clearing pass that only writes zeros to the
+statistics. Either pass covers the
 ``B`` beats of the configured width. After a blend the drift is computed
 again. ``s_axis_tready`` rises when the pass is done, so the next frame's
 first beat is always corrected with the new offsets.
@@ -333,12 +334,16 @@ such a shading, where without a leak they would take all of it. The price is
 a residual stripe. An isolated stripe is not a single spatial frequency: its
 sharp part passes the high-pass with a gain near 1 and is lost only by about
 0.031 / (0.5 + 0.031), some 6%, but its smooth part passes weakly and the leak
-holds that part back as it does a shading. The reference model settles an
-isolated 8 DN stripe at about 1.0 DN left on its column and 0.7 DN of the
-opposite sign two columns either side, and after 24 blends about 1.6 DN
-remain (testbench run ``stripes``). A smaller ``LEAK`` trades less stripe for
-more learned shading. Columns below ``N_MIN`` get no leak, so their offsets
-are held through frames in which nothing is accepted.
+holds that part back as it does a shading. On a flat field without noise
+(1,500 DN, 64 columns, 136 lines, default settings) the reference model
+settles a stripe 8 DN above its neighbours at about 1.0 DN left on its
+column and 0.7 DN of the same sign two columns either side, where the
+offsets take the opposite sign, with about 1.6 DN left after 24 blends. A
+stripe 8 DN below its neighbours settles at about 1.7 DN, since the floor
+divisions of the residual favour the negative side. A smaller ``LEAK``
+trades less stripe for more learned shading. Columns below ``N_MIN`` get no
+leak, so their offsets are held through frames in which nothing is
+accepted.
 
 Drift
 ~~~~~
@@ -359,7 +364,9 @@ Frame control
 
 The block counts beats ``b`` within a line and lines ``y`` within a frame.
 ``tlast`` ends a line (``b`` returns to 0, ``y`` counts up) and the beat
-counter wraps at 1,024. The states are:
+counter wraps at 1,024. The counters also run in idle, where ``y`` counts on
+from the frame's last line and wraps at 16,384. Both are 0 after ``rst_n``.
+The states are:
 
 ==========  ===========================================================
 state       meaning
@@ -374,7 +381,9 @@ pass        frame-end pass; ``s_axis_tready`` low
 A beat with ``tuser`` accepted in idle opens a frame at ``y = 0, b = 0``. On
 that edge the core copies every setting register (``CONTROL``, ``GEOMETRY``,
 ``GATE``, ``FULL_SCALE``, ``ESTIMATOR``, ``NOISE_R``, ``PROCESS_Q``), so a
-frame runs with one consistent set. Errors set sticky bits in ``STATUS``:
+frame runs with one consistent set. Beats in idle are corrected with the
+settings of the last frame, or of the clear after ``rst_n`` while no frame
+has started since. Errors set sticky bits in ``STATUS``:
 
 =====================  =====================================================
 bit                    set by
@@ -385,6 +394,9 @@ bit                    set by
 ``OUTSIDE_ERROR``      a beat without ``tuser`` in idle: lines beyond the
                        configured height, or a stream picked up mid-frame
 =====================  =====================================================
+
+Each bit is set on edge E0 + 3 for the beat accepted at E0, so a read
+accepted at E0 + 4 or later returns it.
 
 An error in a frame marks it bad. A bad frame still runs to its configured
 last line and closes there, and its pass only clears the statistics. A
@@ -402,9 +414,11 @@ and the first beat of the next never sees ``s_axis_tready`` drop. At 8,192
 columns that is 1,120 cycles, 0.77 us, far below the vertical blanking of any
 practical sensor mode. A 4-lane build blends two cycles a beat, so there the
 bound is ``2B + 96`` cycles, 2,144 cycles or 1.48 us at 8,192 columns.
-``STALL_COUNT`` counts cycles in which
-``s_axis_tvalid`` is high while a pass or the reset clear holds
-``s_axis_tready`` low.
+``STALLS`` counts the ``clk`` edges that find ``s_axis_tvalid`` high and
+``s_axis_tready`` low from the edge after a frame's closing beat until
+``s_axis_tready`` rises, and from the fourth edge that samples ``rst_n`` high
+until the clear ends. Edges at which only a full output FIFO holds
+``s_axis_tready`` low are not counted.
 
 Memories
 --------
@@ -466,7 +480,8 @@ reset                  minimum      effect
 ``s_axil_aresetn``     8            AXI4-Lite handshakes held low and setting
                        ``s_axil``   registers to their defaults. The core keeps
                        cycles       its copies and takes the defaults at the next
-                                    start of frame, so the current frame runs on
+                                    start of frame, and ``VAR_P0``'s at the next
+                                    clear, so the current frame runs on
 =====================  ===========  =============================================
 
 The minimum lengths cover the pin register, the reset tree, and every
