@@ -146,9 +146,25 @@ Both clocks must come from one PLL and arrive at the block's pins with their
 rising edges aligned, every second ``clk`` edge with an ``s_axil_aclk`` edge.
 Paths between the two domains are ordinary synchronous paths, with no
 exception and no synchronizer, so a phase offset between the clocks at the
-pins eats into those paths. Inside the block the register clock's root takes
-delay cells until its mean arrival at the registers is within a few
-picoseconds of the core clock's at SS.
+pins adds to or takes from their slack. Inside the block the register
+clock's root takes delay cells until its mean arrival at the registers is
+within a few picoseconds of the core clock's at SS.
+
+The timing views leave out register-to-register paths, so the chip's timer
+does not see these, and the chip must hold the offset at the pins within
+the table below. The bounds are the worst hold slack of the paths between
+the clocks at FF, timed with both clocks ideal at the pins and the block's
+own uncertainty (run clock-offset-1, on the release 1.2 layout). Setup
+allows more than 100 ps either way at every corner.
+
+=======================================  ==========  ================================
+offset at the pins                       at most     binding paths
+=======================================  ==========  ================================
+``s_axil_aclk`` after ``clk``            17.6 ps     ``clk`` to ``s_axil_aclk``: status
+                                                     and counters into the read data
+``s_axil_aclk`` before ``clk``           13.8 ps     ``s_axil_aclk`` to ``clk``: the
+                                                     settings into the core's copies
+=======================================  ==========  ================================
 
 The block's clock trees add the insertion delays below, from the pin to the
 register and SRAM clock pins, for a rising edge at the pin with no
@@ -183,7 +199,8 @@ reset                 minimum length              effect
                                                   Settings are kept
 ``s_axil_aresetn``    8 ``s_axil_aclk`` cycles    register slave held off and settings back to
                                                   their defaults, which the core takes at the
-                                                  next start of frame
+                                                  next start of frame, and ``VAR_P0`` at the
+                                                  next clear
 ====================  ==========================  ==============================================
 
 Port budgets
@@ -515,13 +532,15 @@ limits of the views.
 - ``LANES = 4`` is built in the RTL and simulated, and placed on the 8-lane
   outline, but it was not routed or signed off. The views are of the 8-lane
   block.
-- Three mutants survive the testbench. None changes what the specification
-  defines at the pins, so none has a test. Two are proved equivalent at
-  their own units' pins, and no proof at the block's pins has ended
-  (mutants-2).
+- Four mutants survive the testbench (run release-1.2). Three are release
+  1.0's: none changes what the specification defines at the pins, so none
+  has a test; two are proved equivalent at their own units' pins, and no
+  proof at the block's pins has ended (mutants-2). The fourth holds bit 29
+  of the published ``CLIPPED`` total at 0, which the counter's own proof
+  catches (clip-count-proof).
 - The equivalence checker gives no answer on a gate changed in the blend's
   write-back beat counter, a listed miss. A register-paired comparison with
   open tools finds that gate and passes the routed netlist (mutants-2).
-- Hold at the block's sign-off has 1.4 ps left at the fast corner. The
-  flow keeps 5 ps of hold margin against its own extraction, which covers its
-  difference from sign-off at 99% of the ends.
+- Hold at the block's sign-off has 1.7 ps left at the fast corner (run
+  release-1.2). The flow keeps 5 ps of hold margin against its own
+  extraction, which covers its difference from sign-off at 99% of the ends.

@@ -50,6 +50,27 @@ passes two spare gates 42 um off. The worst hold between registers at SS is
 and clear, the read of ``REVISION`` and ``STATUS[3]`` and the patched
 responses.
 
+The paths between the two clocks are timed as a group of their own in each
+direction (``make summary`` on the folder of run clock-offset-1, a sign-off
+run of the slack check alone on the same layout, with the same setup and
+hold slack as release-1.2). Slack is in ps, with both clocks ideal at the
+pins. The integration notes derive from it the phase offset that the pins
+allow.
+
+==============================  ========  ========  ========  ========
+paths                           setup SS  setup FF  hold SS   hold FF
+==============================  ========  ========  ========  ========
+``s_axil_aclk`` to ``clk``      +128.5    +374.7    +35.9     +13.8
+``clk`` to ``s_axil_aclk``      +107.8    +371.9    +59.2     +17.6
+==============================  ========  ========  ========  ========
+
+The worst setup paths start at the reset registers (``rst_axil`` into
+``u_axil_regs.errors[0]``, ``reset_pin`` into ``u_axil_regs.s_axil_rdata[3]``).
+The worst hold paths end at ``u_stream_in.crossed_threshold[10]``, a copy of
+the settings on ``clk``, and at ``u_axil_regs.s_axil_rdata[31]``, from
+``STALLS``. At TT the four figures lie between (+284.0, +279.8, +24.6 and
++30.4 ps, timed the same way).
+
 The SRAM, ``fakeram_256x128``, has a typical view only. Its timing arcs at SS
 and FF and its power are therefore estimates, and so is every figure marked
 *estimate* below: paths into or out of an SRAM, the power and the IR drop.
@@ -286,9 +307,9 @@ SLVT share                                 11.97% (12,306),      ``scripts/check
                                            limit 35%             release checkout
 SRAM macros                                36                    release-1.1
 hold buffers                               3,016 from 1.0 (361   ``make hold-report``, route-3;
-                                           on scan inputs, 1,459 the ECO added 1
-                                           on functional data,
-                                           1,196 on SRAM
+                                           on scan inputs,       the ECO added 1
+                                           1,459 on functional
+                                           data, 1,196 on SRAM
                                            inputs)
 cell area, without the SRAMs and taps      17,996 um2            release-1.1
 SRAM area                                  50,561 um2            release-1.1

@@ -307,3 +307,13 @@ release-1.0, ``dasyure_fpn_eco`` from that of run release-1.1, and
      - 0
      - 17,996 routed
      - 88,764 (1.2 RTL)
+   * - :doc:`clock-offset-1 <clock-offset-1>`
+     - eb4f489
+     - release 1.2 layout rebuilt, slack check alone; paths between the clocks by group: s_axil_aclk may lead clk by 13.8 ps and lag it by 17.6 ps (hold at FF)
+     - +7.5 sign-off (SS)
+     - 0
+     - +1.7 sign-off (FF)
+     - n/a
+     - n/a
+     - 17,996 routed
+     - 88,764 (1.2 RTL)
