@@ -164,9 +164,11 @@ offset   name            fields (reset value)
 
 For the beat accepted at edge E0 that opens or closes a frame, ``IN_FRAME``
 and ``PASS`` change on edge E0 + 3. ``PASS`` and ``CLEARING`` drop on the
-first edge that finds ``s_axis_tready`` high. ``FRAMES`` and ``DRIFT`` change
-while ``s_axis_tready`` is low after a blend, and a read accepted after the
-first edge that finds ``s_axis_tready`` high returns the new values.
+first edge that finds ``s_axis_tready`` high, or that finds it held low by a
+full output FIFO alone. ``DRIFT`` changes while ``s_axis_tready`` is low after
+a blend, and ``FRAMES`` at the latest on the first edge that finds
+``s_axis_tready`` high, so a read accepted after that edge returns both new
+values.
 
 Fields read back as written. Unused bits read 0 and ignore writes. The core
 takes out-of-range settings as the nearest legal value: ``WIDTH32`` below 2 as
